@@ -1,0 +1,309 @@
+Gallegos-MLD specification
+==========================
+
+Gallegos-MLD turns complex SLC samples into multilooked ground-range power.
+Samples arrive four per cycle on a 128-bit AXI4-Stream from the west. Four
+detector lanes form power, a range unit box-sums and decimates by ``D`` = 2 to
+8, and an azimuth unit keeps a running sum over a sliding window of ``L`` = 1
+to 6 lines. A cubic-convolution resampler then maps each line from slant to
+ground range, with positions from a second-order recursion that is reloaded
+per line from a line-parameter port. Results leave as 16-bit power on a 64-bit
+AXI4-Stream to the east. A 512-bit raw-echo bus crosses the block from west to
+east through two register stages. The block is flat, in ASAP7, on one core
+clock of 888 ps, with APB3 configuration on its own 100 MHz clock.
+
+What is seen at the ports and registers is given in the Gallegos-MLD
+interface note. This document gives the arithmetic, the units and their
+timing, the clocks and resets, and the floorplan.
+
+Data path
+---------
+
+The arithmetic below is bit exact. The reference model of the testbench
+follows it step by step.
+
+Detector
+~~~~~~~~
+
+Each sample gives ``P = I*I + Q*Q`` as a 32-bit unsigned number. The largest
+value, ``2 * 32768^2 = 2^31``, fits.
+
+Range
+~~~~~
+
+A line of ``N = LINE_SAMPLES`` powers gives ``C = N / D`` columns. Column
+``c`` is the sum of powers ``c*D`` to ``c*D + D - 1``, shifted right with
+rounding and saturated::
+
+    sum    = P[c*D] + ... + P[c*D + D - 1]            (35 bits)
+    col[c] = min(2^29 - 1, (sum + half) >> RANGE_SHIFT)
+    half   = RANGE_SHIFT > 0 ? 2^(RANGE_SHIFT - 1) : 0
+
+``N`` is a multiple of ``4*D``, so ``C`` is a multiple of 4 and every line
+fills whole words of four columns. ``C`` lies in 24 to 1,024.
+
+Azimuth multilook
+~~~~~~~~~~~~~~~~~
+
+Lines are numbered ``n = 0, 1, ...`` from the start of each frame. The running
+sum of column ``c`` after line ``n`` is::
+
+    S[n][c] = S[n-1][c] + col[n][c] - col[n-L][c]
+
+with ``S[-1][c] = 0`` and ``col[n-L][c] = 0`` for ``n < L``. It is exact in 32
+bits, since ``6 * (2^29 - 1) < 2^32``. Lines ``n >= L - 1`` each give one
+output line, whose input is ``x[c] = S[n][c]``. A frame of ``M`` input lines
+therefore gives ``M - L + 1`` output lines, or none if ``M < L``. A new frame
+starts a new window, and lines of the previous frame do not enter it.
+
+Resampler
+~~~~~~~~~
+
+Output ``j`` of an output line (``j = 0`` to ``OUT_COUNT - 1``) is taken at
+slant position ``p[j]``, a 48-bit two's-complement number with 32 fraction
+bits (section Geometry). Its integer part ``k = p[j] >>> 32`` and phase
+``f = p[j][31:27]`` give::
+
+    acc = t0[f]*x[e(k-1)] + t1[f]*x[e(k)] + t2[f]*x[e(k+1)] + t3[f]*x[e(k+2)]
+    e(i) = min(max(i, 0), C - 1)
+
+The taps are signed, with 10 fraction bits: ``t0`` and ``t3`` have 11 bits and
+``t1`` and ``t2`` have 12. ``x`` is unsigned, so ``acc`` is a signed sum of at
+most 47 bits. The result is::
+
+    s      = 10 + OUT_SHIFT
+    r      = (acc + 2^(s-1)) >>> s
+    out[j] = r < 0 ? 0 : min(r, 65535)
+
+A kernel word in memory holds ``t0`` in bits 10:0, ``t1`` in 22:11, ``t2`` in
+34:23 and ``t3`` in 45:35.
+
+Geometry
+~~~~~~~~
+
+The frame's committed set gives ``BASE_POS``, ``BASE_STEP`` and
+``BASE_ACCEL``, each 48 bits with 32 fraction bits. The record used by an
+output line (interface note, section Line-parameter records) gives ``DP``,
+``DV`` and ``DA``. At the start of the line::
+
+    p0 = BASE_POS + DP                         (modulo 2^48)
+    v0 = BASE_STEP + (sign-extended DV << 8)   (modulo 2^48)
+    a  = BASE_ACCEL + sign-extended DA         (modulo 2^48)
+
+The step must lie in (0, 4] columns, that is ``0 < v <= 2^34``. If ``v0`` is
+outside, it is clamped to ``1`` (``v0 <= 0``) or to ``2^34`` (``v0 > 2^34``),
+and ``ERRORS.STEP`` is set. The step of the last output is then
+``v0 + (OUT_COUNT - 1) * a``, worked out exactly, without wrap. If it lies
+outside (0, 2^34], ``a`` is taken as 0 for the whole line and ``ERRORS.STEP``
+is set. Because the step is linear in ``j``, every step of the line is then
+legal. The positions are::
+
+    p[0] = p0,  v[0] = v0
+    p[j+1] = p[j] + v[j]
+    v[j+1] = v[j] + a
+
+all modulo ``2^48``. A line ends after ``OUT_COUNT`` outputs, never on its
+position. Positions left of column 0 or right of column ``C - 1`` use the edge
+column through ``e(i)``.
+
+With ``LANES`` lanes the recursion advances ``LANES`` outputs a cycle. Lane
+``i`` takes output ``LANES*m + i`` in cycle ``m``, at ``p + i*v + i*(i-1)/2*a``,
+and the loop closes in one cycle::
+
+    p += LANES*v + LANES*(LANES-1)/2*a
+    v += LANES*a
+
+Output packing
+~~~~~~~~~~~~~~
+
+Results are packed four to a beat in output order. ``OUT_COUNT`` is a multiple
+of 4, so every output line ends on a whole beat.
+
+Frames and settings
+-------------------
+
+Software writes the staging registers and then ``COMMIT``. A frame takes the
+committed set at its first accepted input beat, and the set travels with the
+frame. Each unit keeps its own copy and loads it from the unit before it when
+the frame-start flag reaches it. Each resampler line buffer keeps the copy of
+the line it holds, and the geometry unit loads the line's copy when the line
+starts. A commit made while a frame is under way therefore changes nothing
+until the next frame, and the previous frame's last lines finish with their
+own settings.
+
+``CTRL.RUN`` starts and stops the input at line boundaries. With ``RUN`` at 0,
+a line already started is taken in whole, and no new line starts. The engine
+is idle when ``RUN`` is 0 and every unit is empty. Kernels can be written only
+then.
+
+Throughput
+----------
+
+At ``D >= 2`` the input takes one beat (four samples) a cycle, and the range
+unit gives at most one word of four columns every ``D/2`` cycles, at most one
+every two cycles. That is the design rate of the azimuth unit.
+
+Each resampler lane gives one result a cycle while the step is at most
+``4/LANES`` columns, since one line-buffer word of four columns is read a
+cycle. A larger step stalls the lanes for the extra reads.
+
+The two line buffers give the resampler one input line time for each output
+line. An input line takes ``T_in = D*C/4`` cycles. An output line takes
+``T_out = ceil(OUT_COUNT/LANES) + R`` cycles, where ``R`` is the resampler's
+start-up and drain time. The input runs at four samples a cycle when
+``T_out <= T_in`` and the step is at most ``4/LANES`` columns. When
+``T_out > T_in`` the input is held at line starts and runs at
+``4 * T_in / T_out`` samples a cycle on average. With ``LANES = 1`` the
+output count at full rate is about half that of two lanes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Input
+     - ``mld_slc_in``
+     - Skid buffer, line and frame framing, length rule, line-buffer credits
+   * - Detector
+     - ``mld_detect`` x 4
+     - ``I*I + Q*Q``, two stages
+   * - Range
+     - ``mld_range``
+     - Box sum over ``D``, rounding shift, saturation, packing of four columns
+   * - Azimuth
+     - ``mld_azimuth``
+     - Line store (7 banks), column sums (2 banks), running sum
+   * - Resampler
+     - ``mld_resample``, ``mld_resample_lane`` x ``LANES``
+     - Line buffers (2 banks), column window, cubic convolution, kernel memory
+       per lane
+   * - Geometry
+     - ``mld_geometry``
+     - Record port, step checks, position recursion
+   * - Output
+     - ``mld_out``
+     - Packing of four results a beat, skid buffer
+   * - Pass-through
+     - ``mld_passthru``
+     - Two register stages of 513 bits
+   * - Configuration
+     - ``mld_apb`` (pclk), ``mld_regs`` (clk)
+     - APB bridge, request and acknowledge handshake, registers, commit
+   * - Wrappers
+     - ``mld_sram_256x128``, ``mld_sram_32x46``, ``mld_clock_gate``,
+       ``mld_sync``, ``mld_reset_sync``
+     - Every macro, clock gate and synchronizer
+
+Flags between units
+~~~~~~~~~~~~~~~~~~~
+
+Data moves between units with a valid bit and two flags: ``sof`` marks the
+first beat or word of a frame, and ``eol`` the last of a line. Each unit
+passes on its copy of the frame settings as ``cfg_out``, and the next unit
+loads it when ``sof`` arrives. There is no back-pressure inside the data path
+from the input to the line buffers. The input unit starts a line that will
+give an output line only when it holds a line-buffer credit. There are two
+credits, one for each line buffer, and the resampler returns one
+(``buf_release``) when it has read the last word of a buffer.
+
+Input unit
+~~~~~~~~~~
+
+The input unit takes beats from a two-entry skid buffer. It counts beats in a
+line and lines in a frame, applies the rules of the interface note, and emits
+one beat a cycle at most with ``sof`` and ``eol``. It captures the committed
+set at the frame's first beat. A line ``n >= L - 1`` of the frame takes a
+credit when it starts. Padding beats of a short line are zero samples.
+
+Azimuth unit
+~~~~~~~~~~~~
+
+Line ``n`` of a frame is written to line bank ``n mod 7``, while the line that
+leaves the window, ``n - L``, is read from bank ``(n - L) mod 7``. The column
+sums live in two sum banks that swap at each line: line ``n`` reads
+``S[n-1]`` from one and writes ``S[n]`` to the other.
+
+The banks are single-port. At a line end the tail of line ``n`` still writes
+the sum bank (and, at ``L = 1``, the line bank) that the head of line
+``n+1`` reads. Every bank therefore has fixed slots. Reads issue on even
+cycles and writes on odd cycles of a free-running cycle counter. A holding
+register moves a word that arrives on an odd cycle to the next even cycle.
+Bank selects travel with each word through the pipeline, so a line change
+never switches a word in flight. The column-sum loop, from the sum bank's read
+to the write-back into the other bank, takes five cycles. The next line
+rereads word ``k`` no sooner than ``12 + 2k`` cycles after the read, so the
+write always lands first. Each bank wrapper asserts that it never gets a read
+and a write in one cycle, and a formal proof shows this for any pattern of
+input words.
+
+The bank selects change at each line end and drive the address and data
+registers of nine macros. They are held in one register copy per macro, so
+that the select does not fan out across the die.
+
+Resampler
+~~~~~~~~~
+
+The azimuth unit writes output line ``n`` into the line buffer that is being
+filled, while the resampler reads the other one. A full buffer is started when
+the geometry unit has a record for it. The resampler keeps a window of four
+line-buffer words (16 columns), enough for ``LANES`` outputs at a step of 4
+at the worst alignment, and reads one word ahead a cycle while the lanes need
+it. Each lane takes its four taps from the window, reads its kernel memory at
+the phase, multiplies and adds over several stages, and rounds and saturates.
+Kernel memories are written only while the engine is idle.
+
+Geometry unit
+~~~~~~~~~~~~~
+
+The geometry unit assembles and matches records, works out ``p0``, ``v0`` and
+``a`` and the two step checks at each line start, then runs the recursion,
+one step of ``LANES`` outputs a cycle while the resampler takes positions. The
+check of the last step uses a 16 by 48 bit product and takes a few cycles at
+line start, which are part of ``R``.
+
+Configuration
+~~~~~~~~~~~~~
+
+The APB bridge runs on ``pclk``. It turns each access into a four-phase
+request and acknowledge handshake to the register file on ``clk``. The
+request and its address and data are held stable from the request's rise to
+the acknowledge's rise, and the response word is held from the acknowledge's
+rise until the request falls. The core takes a request only after it has seen
+it low once since its own reset, and only while the APB side is out of reset.
+The bridge raises a request only while it sees the acknowledge low.
+
+Clocks, resets and test
+-----------------------
+
+* ``clk`` has one tree rooted at the middle of the die. ``pclk`` clocks only
+  the APB bridge, its synchronizers and its half of the handshake, near the
+  south edge.
+* Clock gates (``mld_clock_gate``, one ICG cell with its test enable on
+  ``scan_en``) sit on the pass-through stages, each resampler lane, the
+  geometry recursion and the register file.
+* Crossings between ``clk`` and ``pclk`` are the request and acknowledge
+  bits through two-stage synchronizers, the held request and response words,
+  and the reset synchronizers. Nothing else crosses.
+* Each reset is synchronized in its own domain and used as a synchronous
+  reset, since no ASAP7 scan flop has an asynchronous set or reset. Each is
+  also synchronized into the other domain. The minimum length of 40 ns for
+  both covers two stages of synchronization in the other domain
+  (``2 * 10 ns``) plus one ``pclk`` period for the pin's phase, with margin,
+  so that the bridge always sees a core reset and the core always sees the
+  request fall.
+* Full scan in eight chains balanced within 1%. Mux-D scan flops replace the
+  plain ones after the floorplan and are stitched by location after the first
+  global placement. Chain 7 carries the ``pclk`` flops at its tail behind a
+  lockup latch. In shift mode both clocks run at 10 ns in phase.
+
+Floorplan
+---------
+
+The floorplan, with its derivation, is in the floorplan notes. In short, the
+eleven 256x128 macros form one row along the south edge of the core, in pairs
+that face each other across channels, with the logic band above them running
+west to east in data-flow order.

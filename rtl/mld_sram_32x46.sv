@@ -1,0 +1,23 @@
+// Single-port 32x46 kernel memory with separate read and write requests.
+module mld_sram_32x46 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [4:0]  rd_addr,
+  input  logic        wr_en,
+  input  logic [4:0]  wr_addr,
+  input  logic [45:0] wr_data,
+  output logic [45:0] rd_data       // valid in the cycle after rd_en
+);
+
+  fakeram_32x46 u_macro (
+    .clk     (clk),
+    .ce_in   (rd_en | wr_en),
+    .we_in   (wr_en),
+    .addr_in (wr_en ? wr_addr : rd_addr),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+  single_request: assert property (@(posedge clk) !(rd_en && wr_en));
+
+endmodule

@@ -1,0 +1,80 @@
+kind = "block"
+kit = "asap7"
+cells = 94000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+
+[power]
+corner = "SS"
+macro_mw = { fakeram_256x128 = 3.0, fakeram_32x46 = 0.8 }
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.888
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# PORTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = ["pt_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["pt_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["clk", "pclk"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# PORTS IN SCAN SHIFT
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_in_samples_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_out_samples_per_lane_cycle"
+min = 1.0
