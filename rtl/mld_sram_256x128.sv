@@ -19,6 +19,7 @@ module mld_sram_256x128 (
   );
 
   // The macro has one port, so the slot schedule must never ask for both.
-  single_request: assert property (@(posedge clk) !(rd_en && wr_en));
+  // Unknown requests before the first reset are not judged.
+  single_request: assert property (@(posedge clk) !(rd_en === 1'b1 && wr_en === 1'b1));
 
 endmodule

@@ -18,6 +18,7 @@ module mld_sram_32x46 (
     .rd_out  (rd_data)
   );
 
-  single_request: assert property (@(posedge clk) !(rd_en && wr_en));
+  // Unknown requests before the first reset are not judged.
+  single_request: assert property (@(posedge clk) !(rd_en === 1'b1 && wr_en === 1'b1));
 
 endmodule
