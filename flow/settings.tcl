@@ -1,0 +1,124 @@
+# DESIGN
+set design mld_top
+set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
+if {$variant ni {base strip}} {
+  error "FLOW_VARIANT must be base or strip, not $variant"
+}
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set build_dir $build_root/$variant
+set base_dir $build_root/base
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Netlists, and the base's files that the strip reuses
+set synth_netlist $base_dir/synth.v
+set scan_netlist $base_dir/scan.v
+set sizing_file $base_dir/sizing.tcl
+set base_pin_file $base_dir/pins.csv
+set func_sdc constraints/mld_func.sdc
+
+# LIBRARIES
+set vt_flavors {R L SL}
+set corner SS
+set macro_masters {fakeram_256x128 fakeram_32x46}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set die_aspect 1.6                           ;# width over height
+set utilization(base) 0.50
+set utilization(strip) 0.55
+set core_margin 0.54                         ;# two rows, on every side
+set macro_halo 1.0                           ;# on every side that does not abut a macro
+set macro_y_grid 0.048                       ;# M4 track pitch, so macro pins sit on tracks
+set strip_share [expr {1.0 / 11}]            ;# of the base's core less macros and halos
+
+# Row from west to east. A macro named in channel_after faces the next one
+# across a channel, and the other neighbours abut back to back.
+set macro_row {L0 L1 L2 L3 S0 S1 L4 L5 L6 B0 B1}
+set macro_role_pattern {
+  L {line_bank\[(\d+)\]}
+  S {sum_bank\[(\d+)\]}
+  B {line_buf\[(\d+)\]}
+  K {u_lane\[(\d+)\]}
+}
+set macro_orient {L0 MY L1 R0 L2 MY L3 R0 S0 MY S1 R0 L4 MY L5 R0 L6 MY B0 R0 B1 MY}
+set channel_after {L0 L2 S0 L4 L6}
+
+# Channel contents per 256x128 macro, beside the registers found at its pins.
+set hold_buffers_per_input 5
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set channel_density 0.65
+set channel_density_max 0.75
+set east_column_density 0.60
+set mouth_depth 8.1                          ;# partial blockage at the north end of each channel
+set mouth_density 40
+
+# Pass-through first stage at the west end of the band.
+set passthru_west_width 20.0
+
+# Kernel SRAMs stand back to back above B0 and B1, lane 0 on the west.
+set kernel_orient {R0 MY}
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set pin_top_clearance 2.0                    ;# below the strip's edge
+set pin_side_layers {M4 M6}
+set pin_row_layer M6                         ;# beside the macro row
+set pin_end_layers {M5 M7}
+set pin_length 0.4
+set north_pin_pitch 0.48
+set south_pin_pitch 0.096
+set south_pin_groups {
+  0 {scan_in*}
+  1 {paddr* psel penable pwrite pwdata* pclk presetn}
+  2 {clk rst_n scan_en}
+  3 {prdata* pready pslverr}
+  4 {scan_out*}
+}
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.30}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m8_strap {width 1.6 spacing 1.0 pitch 10.8 offset 2.06}   ;# between M6 pairs, clear of the other net
+set m9_strap {width 1.6 spacing 1.0 pitch 10.8 offset 6.0}
+set cut_pitch_m5_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.68
+set place_seed 1
+
+# SCAN
+set scan_chains 8
+set scan_balance 0.01
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4 SDFHx4
+}
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_tail_clock pclk
+set scan_sync_first_stage {*sync*stage1*}
+set scan_bin_height 5.4
+
+# CHECKS
+set pin_counts {W 645 E 581 N 66 S 102}
+set pin_sides {
+  W {s_axis_* pt_in_*}
+  E {m_axis_* pt_out_*}
+  N {lp_*}
+}
+set top_layer M7
+set utilization_tolerance 0.01
+set utilization_growth_max 0.12
+set region_density_max 0.72
+set scan_enable_fanout_max 40
