@@ -411,10 +411,10 @@ module mld_azimuth
   assign busy = hold_valid || launched_valid || fetched_valid || result_valid;
 
   // INPUT RULES
-  rate_rule: assert property (@(posedge clk) disable iff (rst) !(in_valid && $past(in_valid)));
+  rate_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(in_valid && $past(in_valid)));
 
   for (genvar lane = 0; lane < WORD_COLUMNS; lane++) begin : column_width
-    spare_bits_zero: assert property (@(posedge clk) disable iff (rst)
+    spare_bits_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                       !in_valid || in_word[lane][31:COLUMN_BITS] == '0);
   end
 
