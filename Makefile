@@ -1,0 +1,117 @@
+include tools/tools.mk
+
+# SETTINGS
+VARIANT ?= base
+BUILD_ROOT ?= build
+OUT := $(BUILD_ROOT)/$(VARIANT)
+export FLOW_VARIANT := $(VARIANT)
+export BUILD_ROOT
+
+SIGNOFF_CONFIG := signoff/mld.toml
+SIGNOFF := env -u MLD_SCAN_ENABLE_FREE signoff
+SIGNOFF_CORES ?= 4
+CI_CHECKS ?= lock,design,bench,mutants
+
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL := $(call design,d["files"])
+BENCH := $(call design,d["bench"]["files"])
+MODELS := $(wildcard models/*.sv)
+SDC := constraints/mld_func.sdc constraints/mld_shift.sdc
+$(if $(RTL),,$(error design.json lists no RTL files))
+
+.DELETE_ON_ERROR:
+.PHONY: all synth eq eq-place early bench sim check-floorplan ci signoff clean FORCE
+
+all: synth
+
+# STAMPS
+# A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
+# stage is redone when the content of an input changes, not when its date does.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1) && echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(OUT)/synth.inputs: FORCE
+	$(call stamp,$(RTL) constraints/mld_func.sdc $(SYNTH_INPUTS),$(TOOL_VERSIONS))
+
+$(OUT)/synth.v: $(OUT)/synth.inputs
+	rm -rf $(OUT)/synth
+	$(SYNTH) $(OUT) $(RTL) > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(OUT)/synth.log
+	@cat $(OUT)/synth/vt.txt
+
+synth: $(OUT)/synth.v
+
+# EQUIVALENCE
+# eq proves the synthesized netlist, eq-place the netlist that the flow leaves after global placement.
+$(OUT)/eq.inputs: $(OUT)/synth.v FORCE
+	$(call stamp,$(RTL) $(OUT)/synth.v $(EQUIV_INPUTS),$(TOOL_VERSIONS))
+
+$(OUT)/eq.pass: $(OUT)/eq.inputs
+	$(EQUIV) $(OUT)/eq $(OUT)/synth.v $(OUT)/synth/stages $(OUT)/synth/libraries.txt $(RTL)
+	touch $@
+
+eq: $(OUT)/eq.pass
+
+$(OUT)/eq-place.inputs: $(OUT)/place.v $(OUT)/synth.v FORCE
+	$(call stamp,$(RTL) $(OUT)/place.v $(EQUIV_INPUTS),$(TOOL_VERSIONS))
+
+$(OUT)/eq-place.pass: $(OUT)/eq-place.inputs
+	$(EQUIV) $(OUT)/eq-place $(OUT)/place.v $(OUT)/synth/stages $(OUT)/synth/libraries.txt $(RTL)
+	touch $@
+
+eq-place: $(OUT)/eq-place.pass
+
+# LAYOUT
+# The layout targets (floorplan, place and the files they write) come from the flow's own include.
+-include flow/flow.mk
+
+check-floorplan: $(OUT)/place.def
+	$(PNR) scripts/check_floorplan.tcl
+
+# SIGN-OFF CHECKS
+# early judges the constraints on the placed layout once the flow exists, else on the netlist.
+EARLY_INPUT := $(if $(wildcard flow/flow.mk),$(OUT)/place.def,$(OUT)/synth.v)
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT) \
+	  --out $(BUILD_ROOT)/signoff/early-$(VARIANT)
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) \
+	  --only $(CI_CHECKS) --out $(BUILD_ROOT)/signoff/bench-$(VARIANT)
+
+# SIMULATION
+# make sim T=name [SEED=n] runs one test of the testbench.
+T ?= workload
+SEED ?= 1
+
+sim:
+	$(SIM) --seed $(SEED) $(MODELS) $(RTL) $(BENCH) +test=$(T) +seed=$(SEED)
+
+# CONTINUOUS INTEGRATION
+CI_STEPS := bench synth eq place eq-place early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF
+signoff: $(OUT)/final.def $(OUT)/final.gds $(OUT)/synth.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:
