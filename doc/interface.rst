@@ -153,8 +153,9 @@ Input stream rules
   next ``tlast`` are accepted and dropped, and ``ERRORS.LENGTH`` is set. Later
   units therefore see only whole lines.
 * ``s_axis_tready`` is low at the start of a line while ``CTRL.RUN`` is 0, and
-  while the line would produce an output line but both resampler line buffers
-  are taken. Inside a line it is high except while a short line is padded.
+  while both resampler line buffers are taken. Inside a line it is high except
+  while a short line is padded. Before the first frame every beat counts as a
+  line start.
 * ``s_axis_tready`` may depend on ``s_axis_tvalid`` and ``s_axis_tuser`` at the
   start of a line. A master must not withdraw a beat once it is valid.
 
@@ -371,7 +372,9 @@ synchronizer in the ``pclk`` domain, an access answers ``PSLVERR`` within 4
 ``pclk`` cycles of its access phase, and an access already under way when the
 core reset is seen ends with ``PSLVERR`` within 4 ``pclk`` cycles of that.
 Such an access may or may not have taken effect in the core before the reset,
-and the core reset clears every register anyway.
+and the core reset clears every register anyway. An access whose setup phase
+sees the core in reset answers ``PSLVERR`` even if the core leaves reset before
+its access phase.
 
 Resets
 ------

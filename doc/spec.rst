@@ -104,7 +104,8 @@ legal. The positions are::
 
 all modulo ``2^48``. A line ends after ``OUT_COUNT`` outputs, never on its
 position. Positions left of column 0 or right of column ``C - 1`` use the edge
-column through ``e(i)``.
+column through ``e(i)``. A position that wraps past ``2^47 - 1`` is legal and
+is read as the negative number it becomes.
 
 With ``LANES`` lanes the recursion advances ``LANES`` outputs a cycle. Lane
 ``i`` takes output ``LANES*m + i`` in cycle ``m``, at ``p + i*v + i*(i-1)/2*a``,
@@ -140,7 +141,7 @@ Throughput
 ----------
 
 At ``D >= 2`` the input takes one beat (four samples) a cycle, and the range
-unit gives at most one word of four columns every ``D/2`` cycles, at most one
+unit gives one word of four columns every ``D`` cycles at most, so at most one
 every two cycles. That is the design rate of the azimuth unit.
 
 Each resampler lane gives one result a cycle while the step is at most
@@ -213,11 +214,14 @@ credits, one for each line buffer, and the resampler returns one
 Input unit
 ~~~~~~~~~~
 
-The input unit takes beats from a two-entry skid buffer. It counts beats in a
-line and lines in a frame, applies the rules of the interface note, and emits
-one beat a cycle at most with ``sof`` and ``eol``. It captures the committed
-set at the frame's first beat. A line ``n >= L - 1`` of the frame takes a
-credit when it starts. Padding beats of a short line are zero samples.
+The input unit registers ``s_axis_tready`` and decides it from the port
+signals of the cycle before, which the line-start rules need, so it holds no
+skid buffer. It counts beats in a line and lines in a frame, applies the rules
+of the interface note, and emits one beat a cycle at most with ``sof`` and
+``eol``. It captures the committed set at the frame's first beat. A line
+``n >= L - 1`` of the frame takes a credit when it starts, and no line starts
+while both credits are taken, whether it needs one or not. Padding beats of a
+short line are zero samples.
 
 Azimuth unit
 ~~~~~~~~~~~~
@@ -284,7 +288,8 @@ Clocks, resets and test
   south edge.
 * Clock gates (``mld_clock_gate``, one ICG cell with its test enable on
   ``scan_en``) sit on the pass-through stages, each resampler lane, the
-  geometry recursion and the register file.
+  geometry recursion, and the staging and committed sets of the register
+  file.
 * Crossings between ``clk`` and ``pclk`` are the request and acknowledge
   bits through two-stage synchronizers, the held request and response words,
   and the reset synchronizers. Nothing else crosses.

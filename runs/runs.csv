@@ -1,0 +1,4 @@
+run,variant,stage,rtl_commit,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+r01,base,synthesis,b086d5e,+3,0.0,,,,6286,,LANES=2; 41915 cells; synthesis estimate; LANES=1 34968 cells and LANES=3 49759 cells
+r02,base,placement,b086d5e,-105.6,-5.29,,,,7442,53.0,first placement on the designed floorplan; detector squares and lane products fail
+r02s,strip,placement,b086d5e,-122.8,-8.64,,,,7442,58.5,strip trial through detailed placement; band density 60.7%
