@@ -22,38 +22,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_mld",
-    "files": ["tb/mld_ref_pkg.sv", "tb/mld_stimulus_pkg.sv", "tb/tb_mld.sv"],
+    "files": [
+      "tb/mld_ref_pkg.sv",
+      "tb/mld_stimulus_pkg.sv",
+      "tb/tb_mld.sv"
+    ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=throttle",
-      "+test=azimuth_burst",
-      "+test=azimuth_gaps",
+      "+test=slow_output",
+      "+test=azimuth_d2",
+      "+test=azimuth_d34",
       "+test=frames",
       "+test=steps",
       "+test=records",
       "+test=stream",
       "+test=registers",
       "+test=reset_sweep",
-      "+test=reset_traffic"
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/mld_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/mld_func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/mld_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -97,7 +97,8 @@ Ports
      - out
      - 512, 1
      - clk
-     - The same bus two cycles later
+     - The same bus two cycles later; the data holds its last valid value
+       while ``pt_out_valid`` is low
    * - ``paddr``
      - in
      - 12
@@ -150,8 +151,9 @@ Input stream rules
   the line is completed with zero samples, during which ``s_axis_tready`` is
   low, and ``ERRORS.LENGTH`` is set. If ``tlast`` has not come on the last
   beat, the line ends there anyway, the beats after it up to and including the
-  next ``tlast`` are accepted and dropped, and ``ERRORS.LENGTH`` is set. Later
-  units therefore see only whole lines.
+  next ``tlast`` are accepted and dropped, and ``ERRORS.LENGTH`` is set. A
+  ``tuser`` on a dropped beat also sets ``ERRORS.FRAMING``. Later units
+  therefore see only whole lines.
 * ``s_axis_tready`` is low at the start of a line while ``CTRL.RUN`` is 0, and
   while both resampler line buffers are taken. Inside a line it is high except
   while a short line is padded. Before the first frame every beat counts as a
@@ -305,7 +307,7 @@ through ``COMMIT``.
      - ``KERNEL_LO[p]``
      - WO
      - 
-     - 10:0 tap 0, 22:11 tap 1 of phase ``p``; held until ``KERNEL_HI[p]``
+     - 10:0 tap 0, 22:11 tap 1; one holding register for every phase
    * - 0x804 + 8p
      - ``KERNEL_HI[p]``
      - WO
@@ -314,7 +316,7 @@ through ``COMMIT``.
 
 The ``_HI`` words of the 48-bit fields use bits 15:0. ``STATUS.IDLE`` is 1
 when ``CTRL.RUN`` is 0 and no line is in any unit, from the input to the
-output port. Kernel addresses read 0 without an error.
+output port. A record held at the line-parameter port does not count. Kernel addresses read 0 without an error.
 
 Commit
 ~~~~~~
