@@ -22,6 +22,7 @@ module azimuth_slots_check
   mld_azimuth u_azimuth (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_word   (in_word),
     .in_sof    (in_sof),

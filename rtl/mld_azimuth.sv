@@ -4,6 +4,7 @@ module mld_azimuth
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              in_valid,
   input  logic [3:0][31:0]  in_word,
@@ -154,7 +155,8 @@ module mld_azimuth
   // PIPELINE CONTROL
   // The launched, fetched and result stages move only at the end of odd cycles,
   // so a word spends two cycles in each. Launched covers the reads and the line
-  // bank write, fetched the add, and result the output and the sum write.
+  // bank write, fetched the merge of the read data and the add, and result the
+  // subtract and the sum write.
   logic          launched_valid;
   column_word_t  launched_word;
   logic [7:0]    launched_index;
@@ -175,6 +177,9 @@ module mld_azimuth
   logic [7:0]    result_index;
   sum_word_t     result_word;
   logic          result_sum_bank;
+  logic          result_output;
+  logic          result_first;
+  logic          result_eol;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,14 +204,9 @@ module mld_azimuth
     end
   end
 
-  // The launched word stays for two cycles, so this copy holds it in the
-  // cycle of the add without a load enable.
-  always_ff @(posedge clk) begin
-    fetched_word <= launched_word;
-  end
-
   always_ff @(posedge clk) begin
     if (odd && launched_valid) begin
+      fetched_word <= launched_word;
       fetched_index <= launched_index;
       fetched_eol <= launched_eol;
       fetched_output <= launched_output;
@@ -227,7 +227,6 @@ module mld_azimuth
     logic              write_pending;
     logic              write_request;
     logic              read_done;
-    logic              old_enable;
     column_word_t      captured;
 
     // Requests
@@ -253,10 +252,19 @@ module mld_azimuth
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (launch && this_write_select[bank]) begin
-        write_word <= hold_word;
-      end
+    // The write word loads through a clock gate, so that the launch reaches
+    // one enable pin in the channel and not every load enable of the word.
+    logic write_clk;
+
+    mld_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (launch && this_write_select[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_word <= hold_word;
     end
 
     for (genvar lane = 0; lane < WORD_COLUMNS; lane++) begin : spare_bits
@@ -274,20 +282,20 @@ module mld_azimuth
     );
 
     // Capture
-    // Read data is taken every cycle and used only in the cycle that follows
-    // a read, so the capture flops need no load enable.
+    // Read data is valid only in the cycle after a read, and the capture
+    // flops clear in every other cycle. The banks then merge by a plain OR,
+    // with no select between the flops and the merge.
     always_ff @(posedge clk) begin
       read_done <= read_request;
-      old_enable <= read_done;
     end
 
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < WORD_COLUMNS; lane++) begin
-        captured[lane] <= read_data[lane][COLUMN_BITS-1:0];
+        captured[lane] <= read_done ? read_data[lane][COLUMN_BITS-1:0] : '0;
       end
     end
 
-    assign old_offered[bank] = old_enable ? captured : '0;
+    assign old_offered[bank] = captured;
   end
 
   // SUM BANKS
@@ -299,7 +307,6 @@ module mld_azimuth
     logic        read_request;
     logic        write_request;
     logic        read_done;
-    logic        sum_enable;
     sum_word_t   captured;
 
     // Requests
@@ -334,53 +341,84 @@ module mld_azimuth
     // Capture
     always_ff @(posedge clk) begin
       read_done <= read_request;
-      sum_enable <= read_done;
     end
 
     always_ff @(posedge clk) begin
-      captured <= read_data;
+      captured <= read_done ? read_data : '0;
     end
 
-    assign sum_offered[bank] = sum_enable ? captured : '0;
+    assign sum_offered[bank] = captured;
+  end
+
+  // MERGE READ DATA
+  // The capture flops of the banks sit in their channels, so the merged words
+  // are registered before any arithmetic. Line banks 0 to 3 lie west of the
+  // sum banks and 4 to 6 east of them. Each side merges into its own register
+  // first, and the two meet beside the subtract a cycle later.
+  localparam int WEST_BANKS = 4;
+
+  sum_word_t     previous_merged;
+  sum_word_t     previous_sum;
+  column_word_t  old_west_merged;
+  column_word_t  old_east_merged;
+  column_word_t  old_west;
+  column_word_t  old_east;
+  column_word_t  old_word;
+
+  always_comb begin
+    previous_merged = '0;
+    for (int bank = 0; bank < SUM_BANKS; bank++) begin
+      previous_merged = previous_merged | sum_offered[bank];
+    end
+  end
+
+  always_comb begin
+    old_west_merged = '0;
+    old_east_merged = '0;
+    for (int bank = 0; bank < LINE_BANKS; bank++) begin
+      if (bank < WEST_BANKS) begin
+        old_west_merged = old_west_merged | old_offered[bank];
+      end else begin
+        old_east_merged = old_east_merged | old_offered[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_sum <= previous_merged;
+    old_west <= old_west_merged;
+    old_east <= old_east_merged;
+    old_word <= old_west | old_east;
   end
 
   // ADD NEW COLUMN
-  column_word_t  old_column;
-  sum_word_t     previous_sum;
-  column_word_t  old_word;
+  // The sum is taken only in the cycle after the add, so it loads every cycle.
   sum_word_t     partial_sum;
 
-  always_comb begin
-    old_column = '0;
-    for (int bank = 0; bank < LINE_BANKS; bank++) begin
-      old_column = old_column | old_offered[bank];
-    end
-  end
-
-  always_comb begin
-    previous_sum = '0;
-    for (int bank = 0; bank < SUM_BANKS; bank++) begin
-      previous_sum = previous_sum | sum_offered[bank];
-    end
-  end
-
-  // The subtract takes these only in the cycle after the add, so they load
-  // every cycle.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < WORD_COLUMNS; lane++) begin
       partial_sum[lane] <= previous_sum[lane] + 32'(fetched_word[lane]);
     end
-    old_word <= old_column;
   end
 
   // SUBTRACT OLD COLUMN
+  // The result is taken at the end of the even cycle, one cycle before the
+  // sum write in the odd slot.
   always_ff @(posedge clk) begin
     if (odd && fetched_valid) begin
+      result_index <= fetched_index;
+      result_sum_bank <= fetched_sum_bank;
+      result_output <= fetched_output;
+      result_first <= fetched_first;
+      result_eol <= fetched_eol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!odd && result_valid) begin
       for (int lane = 0; lane < WORD_COLUMNS; lane++) begin
         result_word[lane] <= partial_sum[lane] - 32'(old_word[lane]);
       end
-      result_index <= fetched_index;
-      result_sum_bank <= fetched_sum_bank;
     end
   end
 
@@ -391,23 +429,24 @@ module mld_azimuth
       out_sof <= 1'b0;
       out_eol <= 1'b0;
     end else begin
-      out_valid <= odd && fetched_valid && fetched_output;
-      out_sof <= odd && fetched_valid && fetched_first;
-      out_eol <= odd && fetched_valid && fetched_output && fetched_eol;
-    end
-  end
-
-  // The next frame's settings can reach frame_cfg while the last line of the
-  // previous frame is still in the pipeline, so the output copy is taken with
-  // the first output word of each frame.
-  always_ff @(posedge clk) begin
-    if (odd && fetched_valid && fetched_first) begin
-      out_cfg <= frame_cfg;
+      out_valid <= !odd && result_valid && result_output;
+      out_sof <= !odd && result_valid && result_first;
+      out_eol <= !odd && result_valid && result_output && result_eol;
     end
   end
 
   assign out_addr = result_index;
   assign out_word = result_word;
+
+  // The next frame's settings can reach frame_cfg while the last line of the
+  // previous frame is still in the pipeline, so the output copy is taken with
+  // the first output word of each frame.
+  always_ff @(posedge clk) begin
+    if (!odd && result_valid && result_first) begin
+      out_cfg <= frame_cfg;
+    end
+  end
+
   assign busy = hold_valid || launched_valid || fetched_valid || result_valid;
 
   // INPUT RULES

@@ -1,4 +1,4 @@
-// Power detector for one sample lane, I*I + Q*Q in two stages.
+// Power detector for one sample lane, I*I + Q*Q in three stages.
 module mld_detect (
   input  logic        clk,
   input  logic        rst,
@@ -12,40 +12,84 @@ module mld_detect (
   output logic        out_eol
 );
 
-  logic signed [15:0] sample_i;
-  logic signed [15:0] sample_q;
+  // PRODUCTS
+  // Each component x is split into a signed high byte h and an unsigned low
+  // byte l, so that x*x = h*h*2^16 + h*l*2^9 + l*l. The cross product h*l is
+  // taken as two 8 by 4 products, one for each half of l.
+  logic signed [7:0]  high_i;
+  logic signed [7:0]  high_q;
+  logic [7:0]         low_i;
+  logic [7:0]         low_q;
 
-  assign sample_i = in_sample[15:0];
-  assign sample_q = in_sample[31:16];
+  assign high_i = in_sample[15:8];
+  assign low_i = in_sample[7:0];
+  assign high_q = in_sample[31:24];
+  assign low_q = in_sample[23:16];
 
-  // SQUARES
-  // A square of a 16-bit value is below 2^31, so 31 bits hold it.
-  logic [30:0] square_i;
-  logic [30:0] square_q;
-  logic        square_valid;
-  logic        square_sof;
-  logic        square_eol;
+  logic [30:0]        outer_i;            // h*h in 30:16, l*l in 15:0
+  logic [30:0]        outer_q;
+  logic signed [11:0] cross_low_i;        // h * l[3:0]
+  logic signed [11:0] cross_low_q;
+  logic signed [11:0] cross_high_i;       // h * l[7:4]
+  logic signed [11:0] cross_high_q;
+  logic               product_valid;
+  logic               product_sof;
+  logic               product_eol;
 
   always_ff @(posedge clk) begin
-    square_i <= 31'(sample_i * sample_i);
-    square_q <= 31'(sample_q * sample_q);
+    outer_i[30:16] <= 15'(high_i * high_i);
+    outer_i[15:0] <= low_i * low_i;
+    outer_q[30:16] <= 15'(high_q * high_q);
+    outer_q[15:0] <= low_q * low_q;
+    cross_low_i <= high_i * $signed({1'b0, low_i[3:0]});
+    cross_low_q <= high_q * $signed({1'b0, low_q[3:0]});
+    cross_high_i <= high_i * $signed({1'b0, low_i[7:4]});
+    cross_high_q <= high_q * $signed({1'b0, low_q[7:4]});
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      square_valid <= 1'b0;
-      square_sof <= 1'b0;
-      square_eol <= 1'b0;
+      product_valid <= 1'b0;
+      product_sof <= 1'b0;
+      product_eol <= 1'b0;
     end else begin
-      square_valid <= in_valid;
-      square_sof <= in_sof;
-      square_eol <= in_eol;
+      product_valid <= in_valid;
+      product_sof <= in_sof;
+      product_eol <= in_eol;
+    end
+  end
+
+  // PARTIAL SUMS
+  // The outer words of both components sum to at most 2^31 + 2^17, and the
+  // cross terms to a magnitude below 2^16.
+  logic [31:0]        outer_sum;
+  logic signed [16:0] cross_sum;          // h*l of both components
+  logic               partial_valid;
+  logic               partial_sof;
+  logic               partial_eol;
+
+  always_ff @(posedge clk) begin
+    outer_sum <= {1'b0, outer_i} + {1'b0, outer_q};
+    cross_sum <= 17'(cross_low_i) + 17'(cross_low_q) + (17'(cross_high_i) <<< 4) + (17'(cross_high_q) <<< 4);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partial_valid <= 1'b0;
+      partial_sof <= 1'b0;
+      partial_eol <= 1'b0;
+    end else begin
+      partial_valid <= product_valid;
+      partial_sof <= product_sof;
+      partial_eol <= product_eol;
     end
   end
 
   // SUM
+  // The power is at most 2^31, so the sum wraps only through the negative
+  // cross term.
   always_ff @(posedge clk) begin
-    out_power <= {1'b0, square_i} + {1'b0, square_q};
+    out_power <= outer_sum + {{6{cross_sum[16]}}, cross_sum, 9'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -54,9 +98,9 @@ module mld_detect (
       out_sof <= 1'b0;
       out_eol <= 1'b0;
     end else begin
-      out_valid <= square_valid;
-      out_sof <= square_sof;
-      out_eol <= square_eol;
+      out_valid <= partial_valid;
+      out_sof <= partial_sof;
+      out_eol <= partial_eol;
     end
   end
 

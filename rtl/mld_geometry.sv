@@ -147,24 +147,34 @@ module mld_geometry
   end
 
   // LINE SETUP STEPS
-  logic         sum_step;
+  logic         sum_step;                     // low halves of the start values
+  logic         carry_step;                   // high halves
   logic         clamp_step;
+  logic         part_step;
   logic         product_step;
   logic         check_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_step <= 1'b0;
+      carry_step <= 1'b0;
       clamp_step <= 1'b0;
+      part_step <= 1'b0;
       product_step <= 1'b0;
       check_step <= 1'b0;
     end else begin
       sum_step <= line_go;
-      clamp_step <= sum_step;
-      product_step <= clamp_step;
+      carry_step <= sum_step;
+      clamp_step <= carry_step;
+      part_step <= clamp_step;
+      product_step <= part_step;
       check_step <= product_step;
     end
   end
+
+  logic         setup;
+
+  assign setup = sum_step || carry_step || clamp_step || part_step || product_step || check_step;
 
   // RECURSION CLOCK GATE
   logic         issue;
@@ -172,41 +182,76 @@ module mld_geometry
 
   mld_clock_gate u_gate (
     .clk       (clk),
-    .enable    (sum_step || clamp_step || product_step || check_step || issue),
+    .enable    (setup || issue),
     .scan_en   (scan_en),
     .gated_clk (recursion_clk)
   );
 
-  // START VALUES AND STEP CHECKS
+  // START VALUES
+  // Each 48-bit start value is summed in two cycles, the low 24 bits and
+  // their carry first.
   logic [POS_BITS-1:0]  position;
   logic [POS_BITS-1:0]  step;
   logic [POS_BITS-1:0]  accel;
+  logic [24:0]          start_position_low;
+  logic [24:0]          start_step_low;
+  logic [24:0]          start_accel_low;
+  logic [23:0]          start_position_high;
+  logic [23:0]          start_step_high;
+  logic [23:0]          start_accel_high;
+  logic                 position_carry;
+  logic                 step_carry;
+  logic                 accel_carry;
+
+  assign start_position_low = {1'b0, line_cfg.base_pos[23:0]} + {1'b0, term_dp[23:0]};
+  assign start_step_low = {1'b0, line_cfg.base_step[23:0]} + {1'b0, term_dv[15:0], 8'd0};
+  assign start_accel_low = {1'b0, line_cfg.base_accel[23:0]} + {1'b0, term_da};
+  assign start_position_high = line_cfg.base_pos[47:24] + term_dp[47:24] + 24'(position_carry);
+  assign start_step_high = line_cfg.base_step[47:24] + {{16{term_dv[23]}}, term_dv[23:16]} + 24'(step_carry);
+  assign start_accel_high = line_cfg.base_accel[47:24] + {24{term_da[23]}} + 24'(accel_carry);
+
+  always_ff @(posedge recursion_clk) begin
+    if (sum_step) begin
+      position_carry <= start_position_low[24];
+      step_carry <= start_step_low[24];
+      accel_carry <= start_accel_low[24];
+    end
+  end
+
+  // STEP CHECKS
+  // With v0 clamped to (0, 2^34], the last step v0 + (OUT_COUNT - 1) * a
+  // leaves that range whenever |a| >= 2^34. The product is therefore formed
+  // for a 35-bit a only, from 18 by 4 bit pieces over three cycles.
   logic [15:0]          last_index;           // OUT_COUNT - 1
   logic                 step_low;
   logic                 step_high;
-  logic [1:0][23:0]     partial_low;          // a[15:0] by each byte of last_index
-  logic [1:0][23:0]     partial_mid;
-  logic [1:0][24:0]     partial_high;         // signed
-  logic signed [63:0]   last_change;          // (OUT_COUNT - 1) * a, exact
-  logic signed [64:0]   last_step;
+  logic [3:0][21:0]     piece_low;            // a[17:0] by each nibble of last_index
+  logic [3:0][20:0]     piece_high;           // a[34:18] by each nibble, signed
+  logic [33:0]          part_low;             // a[17:0] * last_index
+  logic signed [32:0]   part_high;            // a[34:18] * last_index
+  logic signed [50:0]   last_change;          // (OUT_COUNT - 1) * a for a 35-bit a
+  logic signed [51:0]   last_step;
+  logic                 accel_wide;
   logic                 last_step_bad;
 
   assign step_low = step[47] || step == '0;
   assign step_high = !step[47] && (|step[46:35] || (step[34] && |step[33:0]));
 
-  assign last_step = $signed({17'd0, step}) + last_change;
-  assign last_step_bad = last_step[64] || last_step == '0 || last_step > 65'sh4_0000_0000;
+  assign accel_wide = !(&accel[47:34] || !(|accel[47:34]));
+  assign last_step = $signed({17'd0, step[34:0]}) + 52'(last_change);
+  assign last_step_bad = (accel_wide && last_index != '0) || last_step[51] || last_step == '0
+                         || last_step > 52'sh4_0000_0000;
 
   always_ff @(posedge recursion_clk) begin
     last_index <= line_cfg.out_count - 16'd1;
-    for (int b = 0; b < 2; b++) begin
-      partial_low[b] <= accel[15:0] * last_index[8 * b +: 8];
-      partial_mid[b] <= accel[31:16] * last_index[8 * b +: 8];
-      partial_high[b] <= $signed(accel[47:32]) * $signed({1'b0, last_index[8 * b +: 8]});
+    for (int k = 0; k < 4; k++) begin
+      piece_low[k] <= accel[17:0] * last_index[4 * k +: 4];
+      piece_high[k] <= $signed(accel[34:18]) * $signed({1'b0, last_index[4 * k +: 4]});
     end
-    last_change <= (64'($signed(partial_high[1])) <<< 40) + (64'($signed(partial_high[0])) <<< 32)
-                 + (64'(partial_mid[1]) << 24) + (64'(partial_mid[0]) << 16)
-                 + (64'(partial_low[1]) << 8) + 64'(partial_low[0]);
+    part_low <= 34'(piece_low[0]) + (34'(piece_low[1]) << 4) + (34'(piece_low[2]) << 8) + (34'(piece_low[3]) << 12);
+    part_high <= 33'($signed(piece_high[0])) + (33'($signed(piece_high[1])) <<< 4)
+               + (33'($signed(piece_high[2])) <<< 8) + (33'($signed(piece_high[3])) <<< 12);
+    last_change <= (51'(part_high) <<< 18) + 51'(part_low);
   end
 
   // RECURSION
@@ -217,9 +262,13 @@ module mld_geometry
 
   always_ff @(posedge recursion_clk) begin
     if (sum_step) begin
-      position <= line_cfg.base_pos + term_dp;
-      step <= line_cfg.base_step + {{16{term_dv[23]}}, term_dv, 8'd0};
-      accel <= line_cfg.base_accel + {{24{term_da[23]}}, term_da};
+      position[23:0] <= start_position_low[23:0];
+      step[23:0] <= start_step_low[23:0];
+      accel[23:0] <= start_accel_low[23:0];
+    end else if (carry_step) begin
+      position[47:24] <= start_position_high;
+      step[47:24] <= start_step_high;
+      accel[47:24] <= start_accel_high;
     end else if (clamp_step) begin
       if (step_low) begin
         step <= POS_BITS'(1);
@@ -284,6 +333,6 @@ module mld_geometry
     end
   end
 
-  assign busy = line_waiting || sum_step || clamp_step || product_step || check_step || running || pos_valid;
+  assign busy = line_waiting || setup || running || pos_valid;
 
 endmodule

@@ -121,9 +121,13 @@ module mld_out
   end
 
   // POINTERS
-  logic [INDEX_BITS:0]  write_sum;
+  // The fill count is worked out for both outcomes of the port, so that the
+  // late m_axis_tready only selects between them.
+  logic [INDEX_BITS:0]   write_sum;
+  logic [FILL_BITS-1:0]  fill_taken;
 
   assign write_sum = {1'b0, write_index} + (INDEX_BITS + 1)'(take ? take_count : '0);
+  assign fill_taken = fill + (take ? take_count : '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -141,8 +145,12 @@ module mld_out
       if (head_leaves) begin
         read_beat <= (read_beat == BEAT_BITS'(BEATS - 1)) ? '0 : read_beat + 1'b1;
       end
-      fill <= fill + (take ? take_count : '0) - (head_leaves ? FILL_BITS'(4) : '0);
-      res_ready <= 32'(fill) + 32'(take ? take_count : '0) + LANES <= DEPTH;
+      if (head_leaves) begin
+        fill <= fill_taken - FILL_BITS'(4);
+      end else begin
+        fill <= fill_taken;
+      end
+      res_ready <= 32'(fill_taken) + LANES <= DEPTH;
       if (!stream_valid || m_axis_tready) begin
         stream_valid <= head_ready;
       end

@@ -16,7 +16,7 @@ package mld_pkg;
   parameter int RESULT_BITS = 16;
 
   // PIPELINE DEPTHS
-  parameter int DETECT_LATENCY = 2;
+  parameter int DETECT_LATENCY = 3;
 
   // ERROR BITS
   parameter int ERR_FRAMING = 0;

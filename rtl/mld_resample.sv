@@ -40,9 +40,9 @@ module mld_resample
 );
 
   // A group takes a credit when it leaves the address stage, and the credit
-  // returns one cycle after its results leave the queue. The loop is eight
-  // cycles long, so eight entries keep the lanes at one group a cycle.
-  localparam int RESULT_DEPTH = 8;
+  // returns one cycle after its results leave the queue. The loop is nine
+  // cycles long, so nine entries keep the lanes at one group a cycle.
+  localparam int RESULT_DEPTH = 9;
   localparam int RESULT_POINTER = $clog2(RESULT_DEPTH);
   localparam int RESULT_COUNT = $clog2(RESULT_DEPTH + 1);
 
@@ -436,11 +436,16 @@ module mld_resample
     end
   end
 
+  // Each slot is written through a constant part select. A variable base
+  // into this two-level packed array becomes a shift by a negative amount in
+  // the synthesized netlist, which the simulator evaluates wrongly.
   always_ff @(posedge clk) begin
     landing_slot <= read_word[1:0];
     landing_buf <= addr_work.buf_sel;
-    if (landing) begin
-      window[{landing_slot, 2'b00} +: 4] <= read_data[landing_buf];
+    for (int slot = 0; slot < 4; slot++) begin
+      if (landing && landing_slot == 2'(slot)) begin
+        window[4 * slot +: 4] <= read_data[landing_buf];
+      end
     end
   end
 
@@ -484,10 +489,12 @@ module mld_resample
   } tag_t;
 
   tag_t                 product_tag;
+  tag_t                 partial_tag;
   tag_t                 sum_tag;
   tag_t                 total_tag;
   tag_t                 round_tag;
   logic [LANES-1:0]     product_lanes;
+  logic [LANES-1:0]     partial_lanes;
   logic [LANES-1:0]     sum_lanes;
   logic [LANES-1:0]     total_lanes;
   logic [LANES-1:0]     round_lanes;
@@ -495,12 +502,14 @@ module mld_resample
   always_ff @(posedge clk) begin
     if (rst) begin
       product_lanes <= '0;
+      partial_lanes <= '0;
       sum_lanes <= '0;
       total_lanes <= '0;
       round_lanes <= '0;
     end else begin
       product_lanes <= select_lanes;
-      sum_lanes <= product_lanes;
+      partial_lanes <= product_lanes;
+      sum_lanes <= partial_lanes;
       total_lanes <= sum_lanes;
       round_lanes <= total_lanes;
     end
@@ -508,7 +517,8 @@ module mld_resample
 
   always_ff @(posedge clk) begin
     product_tag <= '{shift: select_shift, sof: select_work.sof, eol: select_work.eol};
-    sum_tag <= product_tag;
+    partial_tag <= product_tag;
+    sum_tag <= partial_tag;
     total_tag <= sum_tag;
     round_tag <= total_tag;
   end
@@ -532,7 +542,7 @@ module mld_resample
 
     mld_clock_gate u_gate (
       .clk       (clk),
-      .enable    (select_lanes[i] || product_lanes[i] || sum_lanes[i] || total_lanes[i]),
+      .enable    (select_lanes[i] || product_lanes[i] || partial_lanes[i] || sum_lanes[i] || total_lanes[i]),
       .scan_en   (scan_en),
       .gated_clk (lane_clk)
     );
@@ -582,8 +592,12 @@ module mld_resample
       result_count <= '0;
       credits <= RESULT_COUNT'(RESULT_DEPTH);
     end else begin
-      result_wr <= result_wr + RESULT_POINTER'(result_push);
-      result_rd <= result_rd + RESULT_POINTER'(result_pop);
+      if (result_push) begin
+        result_wr <= (result_wr == RESULT_POINTER'(RESULT_DEPTH - 1)) ? '0 : result_wr + 1'b1;
+      end
+      if (result_pop) begin
+        result_rd <= (result_rd == RESULT_POINTER'(RESULT_DEPTH - 1)) ? '0 : result_rd + 1'b1;
+      end
       result_count <= result_count + RESULT_COUNT'(result_push) - RESULT_COUNT'(result_pop);
       credits <= credits + RESULT_COUNT'(result_pop) - RESULT_COUNT'(addr_leave);
     end
@@ -600,7 +614,7 @@ module mld_resample
   assign res_sof = result_count != '0 && result_head.sof;
   assign res_eol = result_count != '0 && result_head.eol;
 
-  assign busy = filling || buf_full != '0 || product_lanes[0] || sum_lanes[0] || total_lanes[0]
-              || round_lanes[0] || result_count != '0;
+  assign busy = filling || buf_full != '0 || product_lanes[0] || partial_lanes[0] || sum_lanes[0]
+              || total_lanes[0] || round_lanes[0] || result_count != '0;
 
 endmodule

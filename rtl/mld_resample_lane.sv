@@ -29,26 +29,46 @@ module mld_resample_lane
   assign tap[2] = weights[34:23];
   assign tap[3] = {weights[45], weights[45:35]};
 
-  // PRODUCTS
-  // Each column is split into 16-bit halves so that a product stage is a
-  // 16x12 multiply. The halves are summed apart and joined in the total stage.
-  logic signed [27:0]        product_low [4];
-  logic signed [27:0]        product_high [4];
+  // BYTE PRODUCTS
+  // Each column is cut into four bytes, so that a product is 8 by 12 bits.
+  // A product is written as the sum of the tap shifted by each set bit of
+  // the byte, which synthesis builds as a shallower tree than its multiplier.
+  function automatic logic signed [19:0] byte_times_tap(input logic [7:0] value, input logic signed [11:0] weight);
+    logic signed [19:0] product;
+    product = '0;
+    for (int b = 0; b < 8; b++) begin
+      product = product + (value[b] ? (20'(weight) <<< b) : 20'sd0);
+    end
+    return product;
+  endfunction
+
+  logic signed [19:0]        byte_product [4][4];     // [tap][byte]
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      product_low[j] <= $signed({1'b0, column[j][15:0]}) * tap[j];
-      product_high[j] <= $signed({1'b0, column[j][31:16]}) * tap[j];
+      for (int k = 0; k < 4; k++) begin
+        byte_product[j][k] <= byte_times_tap(column[j][8 * k +: 8], tap[j]);
+      end
     end
   end
 
-  // SUMS
+  // BYTE SUMS
+  logic signed [21:0]        byte_sum [4];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      byte_sum[k] <= 22'(byte_product[0][k]) + 22'(byte_product[1][k]) + 22'(byte_product[2][k]) + 22'(byte_product[3][k]);
+    end
+  end
+
+  // HALF SUMS
+  // The low half covers column bits 15:0 and the high half bits 31:16.
   logic signed [29:0]        sum_low;
   logic signed [29:0]        sum_high;
 
   always_ff @(posedge clk) begin
-    sum_low <= 30'(product_low[0]) + 30'(product_low[1]) + 30'(product_low[2]) + 30'(product_low[3]);
-    sum_high <= 30'(product_high[0]) + 30'(product_high[1]) + 30'(product_high[2]) + 30'(product_high[3]);
+    sum_low <= 30'(byte_sum[0]) + (30'(byte_sum[1]) <<< 8);
+    sum_high <= 30'(byte_sum[2]) + (30'(byte_sum[3]) <<< 8);
   end
 
   // TOTAL

@@ -4,6 +4,7 @@ module mld_slc_in
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic [127:0]     s_axis_tdata,
   input  logic             s_axis_tvalid,
   output logic             s_axis_tready,
@@ -34,15 +35,19 @@ module mld_slc_in
   logic        ready;
   logic        frame_open;
   logic [2:0]  line_index;                // saturates at 5, enough for six looks
-  logic [10:0] beats_left;                // beats of the line still to come
+  logic [10:0] beat_count;                // beats of the line taken so far
+  logic [10:0] frame_last;                // index of the last beat of the frame's lines
   logic [1:0]  credits;
 
   logic accept;
   logic last_beat;
   logic credit_free;
 
-  assign accept = s_axis_tvalid && s_axis_tready;
-  assign last_beat = beats_left == 11'd1;
+  // Inside the unit a beat is taken without the reset gate of the port,
+  // because the reset clears every register that it steers or they are
+  // loaded again before use.
+  assign accept = s_axis_tvalid && ready;
+  assign last_beat = beat_count == frame_last;
   assign credit_free = credits != 2'd0 || buf_release;
 
   // LINE START
@@ -54,13 +59,11 @@ module mld_slc_in
   logic        new_frame;
   logic        line_opens;
   logic        line_needs;
-  logic [10:0] line_beats;
 
   assign next_index = (line_index == 3'd5) ? 3'd5 : line_index + 3'd1;
   assign new_frame = s_axis_tuser;
   assign line_opens = new_frame || frame_open;
   assign line_needs = new_frame ? committed.looks <= 3'd1 : next_index >= frame_cfg.looks - 3'd1;
-  assign line_beats = new_frame ? 11'(committed.line_samples[13:2] - 12'd1) : 11'(frame_cfg.line_samples[13:2] - 12'd1);
 
   // FRAMING
   logic take_credit;
@@ -167,18 +170,35 @@ module mld_slc_in
   end
 
   // LINE COUNTERS
+  // The beats count up to the last index of the frame's lines. The first
+  // beat of a frame loads that index together with the settings, and the
+  // comparison is first needed on the beat after it.
   always_ff @(posedge clk) begin
     if (state == LINE_START && accept) begin
-      beats_left <= line_beats;
+      beat_count <= 11'd1;
     end else if ((state == LINE_BODY && accept) || state == LINE_PAD) begin
-      beats_left <= beats_left - 11'd1;
+      beat_count <= beat_count + 11'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == LINE_START && accept && new_frame) begin
-      frame_cfg <= committed;
-    end
+  // FRAME SETTINGS
+  // The settings load through a clock gate, so that the late port signals
+  // reach one enable pin and not the load enables of every settings flop.
+  logic cfg_load;
+  logic cfg_clk;
+
+  assign cfg_load = state == LINE_START && accept && new_frame;
+
+  mld_clock_gate u_cfg_gate (
+    .clk       (clk),
+    .enable    (cfg_load),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    frame_cfg <= committed;
+    frame_last <= 11'(committed.line_samples[13:2] - 12'd1);
   end
 
   // BEAT OUT

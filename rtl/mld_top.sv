@@ -138,6 +138,7 @@ module mld_top
   mld_slc_in u_slc_in (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -211,6 +212,7 @@ module mld_top
   mld_azimuth u_azimuth (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (range_valid),
     .in_word   (range_word),
     .in_sof    (range_sof),

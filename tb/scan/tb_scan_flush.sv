@@ -75,7 +75,7 @@ module tb_scan_flush;
       $fatal(1, "no +chains: the chain file was not given");
     end
     if (chain_count != CHAINS) begin
-      $fatal(1, "the netlist has %0d chains, the ports %0d", chain_count, CHAINS);
+      $fatal(1, "the netlist has %0d chains, the bench expects %0d", chain_count, CHAINS);
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
       int flag;
@@ -126,9 +126,9 @@ module tb_scan_flush;
     $display("shifting %0d cycles through chains of up to %0d flops", cycles, longest);
 
     // SHIFT AND COMPARE
-    // Rising edge k takes scan_in into the first flop. Once a chain of
-    // length L has seen k + 1 edges, its output shows the bit of edge
-    // k - L + 1, inverted when the chain holds an odd count of inversions.
+    // The bit taken at rising edge k shows on scan_out after edge k + L - 1
+    // of a chain of L flops, inverted when the chain holds an odd count of
+    // inversions.
     @(negedge shift_clock);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin

@@ -226,7 +226,7 @@ module tb_xcheck;
   endtask
 
   // OUTPUT
-  // The result stream stalls every fourth cycle.
+  // The result stream is held off in about one cycle in four.
   int out_beats = 0;
   int out_lines = 0;
   always @(posedge clk) begin
