@@ -41,6 +41,11 @@ read_sdc -read_dir /opt/signoff constraints/mld_func.sdc
 # count them so too; without one it credits inputs and charges outputs with the depth of the tree.
 set_clock_latency 0 [all_clocks]
 
+# Synthesis works with 10% of late derate over that of layout, since placement of the
+# first netlists lost about 100 ps on adder chains that synthesis had sized to the last
+# picosecond.
+set_timing_derate -late 1.15
+
 # SYNTHESIS
 synthesize -stages $report_dir/stages
 
