@@ -20,7 +20,7 @@ SDC := constraints/mld_func.sdc constraints/mld_shift.sdc
 $(if $(RTL),,$(error design.json lists no RTL files))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eq eq-place early bench sim check-floorplan ci signoff clean FORCE
+.PHONY: all synth eq eq-place early bench formal sim check-floorplan ci signoff clean FORCE
 
 all: synth
 
@@ -68,6 +68,7 @@ eq-place: $(OUT)/eq-place.pass
 # LAYOUT
 # The layout targets (floorplan, place and the files they write) come from the flow's own include.
 -include flow/flow.mk
+include scripts/checks.mk
 
 check-floorplan: $(OUT)/place.def
 	$(PNR) scripts/check_floorplan.tcl
@@ -84,6 +85,19 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) \
 	  --only $(CI_CHECKS) --out $(BUILD_ROOT)/signoff/bench-$(VARIANT)
 
+# FORMAL
+# The slot proof runs twice, by property-directed reachability and by k-induction.
+FORMAL_TASKS := pdr induction
+
+formal: $(FORMAL_TASKS:%=$(BUILD_ROOT)/formal/%.pass)
+
+$(BUILD_ROOT)/formal/%.pass: formal/azimuth_slots.sby formal/azimuth_slots_check.sv $(RTL) $(MODELS)
+	@mkdir -p $(@D)
+	cd formal && sby -f -d $(abspath $(BUILD_ROOT))/formal/$* azimuth_slots.sby $* > $(abspath $(BUILD_ROOT))/formal/$*.log 2>&1 \
+	  || { tail -20 $(abspath $(BUILD_ROOT))/formal/$*.log; exit 1; }
+	grep -q 'DONE (PASS, rc=0)' $(BUILD_ROOT)/formal/$*.log
+	touch $@
+
 # SIMULATION
 # make sim T=name [SEED=n] runs one test of the testbench.
 T ?= workload
@@ -93,7 +107,7 @@ sim:
 	$(SIM) --seed $(SEED) $(MODELS) $(RTL) $(BENCH) +test=$(T) +seed=$(SEED)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench synth eq place eq-place early check-floorplan
+CI_STEPS := bench formal xcheck synth eq place eq-place early check-floorplan scan-flush targets
 
 ci:
 	@passed=0; failed=0; \

@@ -116,7 +116,7 @@ Second review
      - medium
      - ``LINE_SAMPLES`` must be a multiple of ``4 * D``. A commit with any
        other value answers ``PSLVERR``.
-     - Run ``test=apb``
+     - Run ``test=registers``
    * - SR4
      - A kernel write accepted on a stale idle bit in the APB domain reaches
        the memory while a lane reads it.
@@ -138,4 +138,4 @@ Second review
      - high
      - The input unit pads a short line with zero samples, cuts a long one,
        and sets ``ERRORS.LENGTH``.
-     - Run ``test=length``
+     - Run ``test=stream``

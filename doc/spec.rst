@@ -171,7 +171,7 @@ Units
      - Skid buffer, line and frame framing, length rule, line-buffer credits
    * - Detector
      - ``mld_detect`` x 4
-     - ``I*I + Q*Q``, two stages
+     - ``I*I + Q*Q``, three stages
    * - Range
      - ``mld_range``
      - Box sum over ``D``, rounding shift, saturation, packing of four columns

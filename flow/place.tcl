@@ -26,6 +26,7 @@ if {$variant eq "base"} {
 # buffered all the same so that it reaches every scan flop in shift.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 

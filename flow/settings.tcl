@@ -20,7 +20,7 @@ set func_sdc constraints/mld_func.sdc
 set vt_flavors {R L SL}
 set corner SS
 set macro_masters {fakeram_256x128 fakeram_32x46}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
 set site_name asap7sc7p5t

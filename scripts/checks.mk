@@ -1,0 +1,69 @@
+# PROJECT CHECKS
+# The checks that the sign-off command does not make. Each writes its log
+# under $(CHECKS_DIR) and fails when it can't run.
+CHECKS_DIR = $(BUILD_ROOT)/checks
+BENCH_SIM ?= tools/sim_bench.sh
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := $(wildcard models/fakeram_*.sv)
+
+.PHONY: scan-flush xcheck targets pins-compare
+
+# SCAN SHIFT
+# make scan-flush [NETLIST=file] shifts zeros, ones and a random pattern
+# through every chain. The chains and their lengths are traced from the
+# netlist first. The kit has simulation models for its RVT cells only, and
+# the other flavours differ in timing alone, so the simulated copy of the
+# netlist names each cell by its RVT twin.
+NETLIST ?= $(BUILD_ROOT)/base/scan.v
+SCAN_DIR = $(CHECKS_DIR)/scan-flush/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))-$(basename $(notdir $(NETLIST)))
+
+scan-flush: $(NETLIST) scripts/scan_chains.tcl tb/scan/tb_scan_flush.sv
+	@test -d "$(CELL_MODELS)" || { echo "no cell models at $(CELL_MODELS)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	SCAN_NETLIST=$(NETLIST) SCAN_CHAIN_FILE=$(SCAN_DIR)/chains.args $(PNR) scripts/scan_chains.tcl \
+	  > $(SCAN_DIR)/chains.log 2>&1 || { tail -20 $(SCAN_DIR)/chains.log; exit 1; }
+	@grep -E '^CHAIN' $(SCAN_DIR)/chains.log
+	sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' $(NETLIST) > $(SCAN_DIR)/netlist.v
+	@status=0; \
+	$(BENCH_SIM) tb_scan_flush --netlist $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v $(MACRO_MODELS) \
+	  $(SCAN_DIR)/netlist.v tb/scan/tb_scan_flush.sv $$(cat $(SCAN_DIR)/chains.args) \
+	  > $(SCAN_DIR)/flush.log 2>&1 || status=$$?; \
+	if grep -q '^shifting' $(SCAN_DIR)/flush.log; then \
+	  sed -n '/^shifting/,$$p' $(SCAN_DIR)/flush.log | grep -v '^ERROR chain'; \
+	else tail -20 $(SCAN_DIR)/flush.log; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/flush.log; then \
+	  echo "scan-flush failed, see $(SCAN_DIR)/flush.log"; exit 1; \
+	fi
+
+# FOUR-STATE RESET
+# The RTL from X, both resets at their minimum length, then configuration
+# and one short frame. No control output may be unknown after the resets.
+XCHECK_DIR = $(CHECKS_DIR)/xcheck
+
+xcheck: tb/xcheck/tb_xcheck.sv
+	@mkdir -p $(XCHECK_DIR)
+	@status=0; \
+	$(BENCH_SIM) tb_xcheck $(MODELS) $(RTL) tb/xcheck/tb_xcheck.sv > $(XCHECK_DIR)/xcheck.log 2>&1 || status=$$?; \
+	if grep -q 'XCHECK' $(XCHECK_DIR)/xcheck.log; then \
+	  grep -E '^(ERROR|XCHECK|[0-9]+ output beats)' $(XCHECK_DIR)/xcheck.log; \
+	else tail -20 $(XCHECK_DIR)/xcheck.log; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log; then \
+	  echo "xcheck failed, see $(XCHECK_DIR)/xcheck.log"; exit 1; \
+	fi
+
+# TARGETS
+# SLVT share, utilization, clock gating and, once the tree stands, skew and
+# insertion delay, on the latest layout of the variant.
+TARGETS_LOG = $(CHECKS_DIR)/targets-$(VARIANT).log
+
+targets: $(OUT)/place.odb $(BUILD_ROOT)/base/scan.v scripts/check_targets.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(PNR) scripts/check_targets.tcl > $(TARGETS_LOG) 2>&1 || status=$$?; \
+	if grep -q '^TARGETS .*: ' $(TARGETS_LOG); then sed -n '/^TARGETS/,$$p' $(TARGETS_LOG); \
+	else tail -20 $(TARGETS_LOG); status=1; fi; \
+	exit $$status
+
+# PINS OF THE TWO REVISIONS
+pins-compare: $(BUILD_ROOT)/base/pins.csv $(BUILD_ROOT)/strip/pins.csv $(BUILD_ROOT)/base/sizing.tcl
+	tclsh scripts/compare_pins.tcl $^
