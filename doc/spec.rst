@@ -157,6 +157,35 @@ start-up and drain time. The input runs at four samples a cycle when
 ``4 * T_in / T_out`` samples a cycle on average. With ``LANES = 1`` the
 output count at full rate is about half that of two lanes.
 
+Size and lane count
+-------------------
+
+The resampler lanes move the size most. The whole RTL was synthesized at each
+lane count at the slow corner, with registers kept (run r03):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Macros
+   * - 1
+     - 37,522
+     - 9,841
+     - 12
+   * - 2
+     - 46,394
+     - 10,859
+     - 13
+   * - 3
+     - 56,610
+     - 11,825
+     - 14
+
+Two lanes come nearest the planned 47,000 cells, so ``LANES`` is 2. With one
+lane the output count at full input rate would halve (section Throughput).
+
 Units
 -----
 

@@ -45,3 +45,7 @@ confirmed that these margins are too thin.
 
 Each lane adds about 7,500 cells. The lane count is set once the pipelining
 that placement asks for has landed, since that moves every count (run r03).
+
+The counts after the pipelining of run r03 are 37,522 cells at one lane,
+46,394 at two and 56,610 at three. Two lanes come nearest the planned 47,000
+cells, and ``LANES`` stays at 2.

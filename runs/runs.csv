@@ -2,3 +2,5 @@ run,variant,stage,rtl_commit,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,ut
 r01,base,synthesis,b086d5e,+3,0.0,,,,6286,,LANES=2; 41915 cells; synthesis estimate; LANES=1 34968 cells and LANES=3 49759 cells
 r02,base,placement,b086d5e,-105.6,-5.29,,,,7442,53.0,first placement on the designed floorplan; detector squares and lane products fail
 r02s,strip,placement,b086d5e,-122.8,-8.64,,,,7442,58.5,strip trial through detailed placement; band density 60.7%
+r03,base,placement,927dd5e,+16.7,0.0,,,,8204,53.5,synthesis with 10% extra late derate; SLVT allowed in layout; setup repair after placement; 46394 cells at LANES=2
+r03s,strip,placement,927dd5e,+11.8,0.0,,,,8204,,strip trial through detailed placement on the same netlist

@@ -336,7 +336,7 @@ foreach inst [$block getInsts] {
 }
 
 proc passes_through {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc next_on_chain {net} {
