@@ -317,8 +317,10 @@ Clocks, resets and test
   south edge.
 * Clock gates (``mld_clock_gate``, one ICG cell with its test enable on
   ``scan_en``) sit on the pass-through stages, each resampler lane, the
-  geometry recursion, and the staging and committed sets of the register
-  file.
+  geometry recursion, the staging and committed sets of the register file,
+  the input unit's frame settings and the write word of each line bank. The
+  last two also keep the late port signals and the launch enable off the
+  enable pins of hundreds of flops.
 * Crossings between ``clk`` and ``pclk`` are the request and acknowledge
   bits through two-stage synchronizers, the held request and response words,
   and the reset synchronizers. Nothing else crosses.

@@ -145,6 +145,14 @@ module mld_slc_in
   end
 
   // STATE
+  // Both credit counts are worked out from registers, so that the late port
+  // signals only choose between them.
+  logic [1:0] credits_kept;
+  logic [1:0] credits_taken;
+
+  assign credits_kept = credits + 2'(buf_release);
+  assign credits_taken = credits_kept - 2'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= LINE_START;
@@ -157,7 +165,7 @@ module mld_slc_in
     end else begin
       state <= state_next;
       ready <= ready_next;
-      credits <= credits + 2'(buf_release) - 2'(take_credit);
+      credits <= take_credit ? credits_taken : credits_kept;
       err_framing <= framing_error;
       err_length <= length_error;
       if (state == LINE_START && accept && new_frame) begin

@@ -64,6 +64,13 @@ Fixes, all in one run:
      - -8.64 ns
      - 0
 
+Setup repair after placement resized 11,474 cells, 7,819 of them by a
+threshold-voltage swap, so the figures above include it. Before that repair
+the same placement read WNS -42 to -52 ps over three placement seeds (TNS
+-0.23 to -0.67 ns), with the detector's adders still the worst paths. That is
+just outside 5% of the period at the flow's own seed, and repair closes the
+rest by sizing alone.
+
 The standard-cell area after synthesis grew from 6,286 to 6,901 um2, about
 half of it from the extra pipeline registers and half from faster adders.
 The die grew with it, since it is sized from the netlist. The sign-off
