@@ -10,7 +10,7 @@ export BUILD_ROOT
 SIGNOFF_CONFIG := signoff/mld.toml
 SIGNOFF := env -u MLD_SCAN_ENABLE_FREE signoff
 SIGNOFF_CORES ?= 4
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL := $(call design,d["files"])
