@@ -106,6 +106,12 @@ SEED ?= 1
 sim:
 	$(SIM) --seed $(SEED) $(MODELS) $(RTL) $(BENCH) +test=$(T) +seed=$(SEED)
 
+# README PICTURE
+# The README shows the placed base revision, drawn at 1,600 pixels and scaled
+# down, since cells are not drawn in a smaller view.
+doc/images/place_base.png: $(BUILD_ROOT)/base/place.png
+	convert $< -resize 800x -colors 64 $@
+
 # CONTINUOUS INTEGRATION
 CI_STEPS := bench formal xcheck synth eq place eq-place early check-floorplan scan-flush targets
 

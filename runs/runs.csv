@@ -4,3 +4,5 @@ r02,base,placement,b086d5e,-105.6,-5.29,,,,7442,53.0,first placement on the desi
 r02s,strip,placement,b086d5e,-122.8,-8.64,,,,7442,58.5,strip trial through detailed placement; band density 60.7%
 r03,base,placement,927dd5e,+16.7,0.0,,,,8204,53.5,synthesis with 10% extra late derate; SLVT allowed in layout; setup repair after placement; 46394 cells at LANES=2
 r03s,strip,placement,927dd5e,+11.8,0.0,,,,8204,,strip trial through detailed placement on the same netlist
+r05,base,placement,8b10ce4,+28.4,0.0,,,,8152,53.1,clean-clone CI run; 46125 cells; coverage 99.8% lines and 99.3% branches; mutants 28 of 30 and 20 of 20
+r05s,strip,placement,8b10ce4,+16.0,0.0,,,,8174,58.7,strip from the base scan-inserted netlist; pins compared unchanged; north pins 6.210 um lower
