@@ -149,13 +149,23 @@ Each resampler lane gives one result a cycle while the step is at most
 cycle. A larger step stalls the lanes for the extra reads.
 
 The two line buffers give the resampler one input line time for each output
-line. An input line takes ``T_in = D*C/4`` cycles. An output line takes
-``T_out = ceil(OUT_COUNT/LANES) + R`` cycles, where ``R`` is the resampler's
-start-up and drain time. The input runs at four samples a cycle when
-``T_out <= T_in`` and the step is at most ``4/LANES`` columns. When
+line. An input line takes ``T_in = D*C/4`` cycles. The resampler takes
+``T_out = ceil(OUT_COUNT/LANES) + R`` cycles for an output line, where ``R``,
+its start-up and drain time, was measured at 9 cycles with two lanes (run
+``test=slow_output``). A line's buffer is free again only after its last word
+has also passed the input, detector, range and azimuth pipelines and the
+resampler has released it, about 22 cycles in all, so the input runs at four
+samples a cycle when
+
+    ceil(OUT_COUNT/LANES) + 32 <= D*C/4
+
+and the step is at most ``4/LANES`` columns. The 32 cycles are those 22
+rounded up, with room for the window's extra reads at a line start. When
 ``T_out > T_in`` the input is held at line starts and runs at
-``4 * T_in / T_out`` samples a cycle on average. With ``LANES = 1`` the
-output count at full rate is about half that of two lanes.
+``4 * T_in / T_out`` samples a cycle on average. The workload (1,024 columns
+at D = 2, 896 outputs, two lanes) meets the condition with 32 cycles to
+spare. With ``LANES = 1`` the output count at full rate is about half that of
+two lanes.
 
 Size and lane count
 -------------------
