@@ -5,10 +5,10 @@ The block is one row of eleven 256x128 macros along the south edge of the
 core, with the logic band above it running west to east in data-flow order.
 The two kernel macros stand in the band above the line buffers. Every size in
 these notes comes from the scan-inserted netlist, and the flow works it out
-again from the netlist at each base floorplan, so the figures below are those
-of the current synthesis. The settings that the derivation uses are in the
-flow's settings file, by stage. Figures that involve the SRAMs rest on their
-typical-only views and are estimates.
+again from the netlist at each base floorplan. The figures below are those of
+the netlist of commit 8b10ce4 and of its base and strip layouts. The settings
+that the derivation uses are in the flow's settings file, by stage. Figures
+that involve the SRAMs rest on their typical-only views and are estimates.
 
 Netlist
 -------
@@ -23,11 +23,11 @@ SDFHx1, and so on) and the lockup latch added.
    * - Item
      - Value
    * - cells of the scan-inserted netlist
-     - 41,936
+     - 46,105
    * - flops
-     - 9,628
+     - 10,859
    * - cell area with scan flops
-     - 6,994 um2
+     - 7,656 um2
    * - eleven fakeram_256x128 (16.72 x 84.00 um)
      - 15,449 um2
    * - two fakeram_32x46 (6.08 x 11.20 um)
@@ -45,11 +45,12 @@ Die
 
 The die is 1.6 times as wide as high, with a core margin ``m`` of 0.54 um
 (two rows) on every side. The core less macros and halos must hold the cells
-at 50%, so it needs 13,988 um2, and the core is that plus the 16,748 um2 that
-macros and halos block, 30,736 um2. With ``A`` the core area and ``a`` = 1.6
+at 50%, so it needs 15,313 um2, and the core is that plus the 16,748 um2 that
+macros and halos block, 32,061 um2. With ``A`` the core area and ``a`` = 1.6
 the core height ``h`` solves ``(a (h + 2m) - 2m) h = A``, which gives
-138.45 um. We round ``h`` to whole rows (0.27 um) and the width to whole
-sites (0.054 um).
+141.35 um. We round ``h`` to whole rows (0.27 um), which gives 524 rows or
+141.48 um, and the width to whole sites (0.054 um), which gives 227.016 um.
+The sizing then leaves 15,370 um2 of core less macros and halos.
 
 .. list-table::
    :header-rows: 1
@@ -58,17 +59,17 @@ sites (0.054 um).
      - Base
      - Strip
    * - die
-     - 223.344 x 139.590 um
-     - 223.344 x 133.650 um
+     - 228.096 x 142.560 um
+     - 228.096 x 136.350 um
    * - core
-     - 222.264 x 138.510 um
-     - 222.264 x 132.570 um
+     - 227.016 x 141.480 um
+     - 227.016 x 135.270 um
    * - rows (core less macros and halos)
-     - 14,011 um2
-     - 12,691 um2
+     - 15,344 um2
+     - 13,934 um2
    * - utilization of the scan-inserted netlist
      - 49.9%
-     - 55.1%
+     - 54.9%
 
 Macro row
 ---------
@@ -88,27 +89,27 @@ Each pair faces across a channel, and neighbouring pairs abut back to back.
    * - 0
      - L0 and L1
      - MY, R0
-     - 6.770 um
+     - 7.364 um
    * - 1
      - L2 and L3
      - MY, R0
-     - 6.790 um
+     - 7.384 um
    * - 2
      - S0 and S1
      - MY, R0
-     - 6.196 um
+     - 6.520 um
    * - 3
      - L4 and L5
      - MY, R0
-     - 6.790 um
+     - 7.384 um
    * - 4
      - L6 and B0
      - MY, R0
-     - 5.332 um
+     - 6.520 um
    * - east column
      - B1 and the east edge
      - MY
-     - 6.466 um
+     - 7.924 um
 
 L0 stands on the west core edge with its back to it. The sum banks share
 channel 2, so the column-sum loop stays inside one channel. Every macro sits
@@ -133,15 +134,15 @@ macro's pins in the netlist.
      - Hold buffers
    * - each line bank
      - 138
-     - 93.4 um2
+     - 51.1 um2 (51.2 for L0)
      - 50.3 um2
    * - S0
      - 138
-     - 100.3 um2
+     - 53.7 um2
      - 50.3 um2
    * - S1
      - 138
-     - 48.1 um2
+     - 1.4 um2
      - 50.3 um2
    * - B0, B1
      - 138
@@ -150,14 +151,15 @@ macro's pins in the netlist.
 
 A channel is two halos plus the contents of both macros over the macro
 height at the channel density. The east column is one halo plus B1's
-contents and the second pass-through stage (209 um2) at 60%.
+contents and the second pass-through stage (209.5 um2) at 60%.
 
-At the planned channel density of 65% the row needs 224.38 um and the core
-is 222.26 um wide, so the row does not fit. This is the case of DR7 in the
-design review, met at 6,994 um2 of cells. The flow then sizes the channels at
-75%, where the row needs 221.02 um, and shares the 1.25 um left over among
-the six gaps. A netlist that does not fit at 75% stops the floorplan with
-the shortfall in um.
+At the planned channel density of 65% the row needs 217.20 um and the core
+is 227.02 um wide, so the row fits with 9.81 um to spare. DR7 in the design
+review asks that the row's fit be confirmed at synthesis, and for this netlist
+it is. The flow keeps 65% and shares the spare among the six gaps, 1.62 um
+(whole sites) to each channel and the rest to the east column. A netlist that
+does not fit at 65% would have its channels sized at 75%, and one that does
+not fit at 75% stops the floorplan with the shortfall in um.
 
 Each channel has a partial placement blockage at 40% over its top 8.1 um, so
 that the band does not spill into the channel's mouth.
@@ -165,14 +167,14 @@ that the band does not spill into the channel's mouth.
 Logic band
 ----------
 
-The band is the 54 um (48 um in the strip) above the row. The first
+The band is the 57 um (51 um in the strip) above the row. The first
 pass-through stage is held to a region 20 um wide at the west end of the
 band, beside its pins, and the second to the east column. Without these
-regions the placer leaves the 513 pass-through flops spread along the whole
-way between the edges, since either place gives the same wire length. The
-kernel macros stand back to back above the joint of B0 and B1, lane 0 (R0)
-facing west and lane 1 (MY) facing east, with their south edge on the row's
-halo.
+regions the placer leaves the 514 flops of each pass-through stage spread
+along the whole way between the edges, since either place gives the same wire
+length. The kernel macros stand back to back above the joint of B0 and B1,
+lane 0 (R0) facing west and lane 1 (MY) facing east, with their south edge on
+the row's halo.
 
 .. list-table::
    :header-rows: 1
@@ -183,16 +185,16 @@ halo.
      - Strip placed
    * - core (rows)
      - 49.9%
-     - 53.0%
-     - 58.5%
+     - 53.1%
+     - 58.7%
    * - band
      -
-     - 53.9%
-     - 60.7%
+     - 54.8%
+     - 60.8%
    * - row
      -
-     - 48.0%
-     - 48.5%
+     - 45.0%
+     - 49.6%
 
 Placed figures include the buffers of placement and repair. The floorplan
 check fails a region above 72%.
@@ -201,10 +203,10 @@ Strip revision
 --------------
 
 The strip's area is one eleventh of the base's core less macros and halos,
-14,038 um2 by the sizing, so its depth is 14,038 / 11 / 223.344 = 5.71 um,
-rounded up to 22 rows, 5.94 um. The die loses its top 5.94 um, the origin
+15,370 um2 by the sizing, so its depth is 15,370 / 11 / 228.096 = 6.13 um,
+rounded up to 23 rows, 6.21 um. The die loses its top 6.21 um, the origin
 stays, and macros keep their places. The scan-inserted netlist then fills
-55.1% of the rows.
+54.9% of the rows.
 
 Pins
 ----
@@ -233,12 +235,12 @@ Pins
      - APB, clocks, resets, scan
      - M5 and M7
 
-West, east and south pins lie below ``H - d - 2`` um = 131.65 um, so the
+West, east and south pins lie below ``H - d - 2`` um = 134.35 um, so the
 strip keeps them where they are. The west edge spreads its 645 pins evenly
-from the core's bottom to that limit, 0.203 um apart. The pass-through bits
+from the core's bottom to that limit, 0.207 um apart. The pass-through bits
 sit at the same heights on both edges, bit 0 lowest, so that each crosses
 the die on one M6 track. The east edge puts its 68 stream pins above them,
-0.394 um apart. Beside the macro row (below 85.58 um) only M6 is clear of
+0.403 um apart. Beside the macro row (below 85.58 um) only M6 is clear of
 the macros' M4 obstruction, and those pins climb to the band over the
 macros on M5 and M7. Elsewhere the layers alternate.
 
@@ -308,12 +310,14 @@ the M8 offset is 2.06 um. The stacks use a cut pitch of 0.078 um, and the
 M8 to M9 vias 0.114 um, because the default arrays break the V6, V7 and V8
 spacing rules. The macros' M4 rails join the M5 straps that cross them.
 
-The M5 and M8/M9 pitches come from the static drop. With the placed base and
-a default activity of 0.2 at the inputs (111 mW, of which the SRAM views give
-41 mW), the drop was 1.35% on VDD and 1.63% on VSS, against the limit of 2%.
-At 5.4 um for M5 and 21.6 um for M8 and M9 it was 4.1% and 4.7%. These are
-estimates: the activity is not the workload's, and the SRAM power is that of
-typical-only views.
+The M5 and M8/M9 pitches were chosen from an estimate of the static drop on
+the placed base of an earlier netlist of 41,936 cells (6,994 um2), with a
+default activity of 0.2 at the inputs (111 mW, of which the SRAM views gave
+41 mW). The drop was estimated at 1.35% on VDD and 1.63% on VSS, against the
+limit of 2%. At 5.4 um for M5 and 21.6 um for M8 and M9 it was 4.1% and 4.7%.
+These figures are estimates. The activity is not the workload's, and the SRAM
+power is that of typical-only views. The drop was not measured for this
+netlist, which has about a tenth more cell area.
 
 Taps are TAPCELL_ASAP7_75t_R every 25 um, with end caps of the same cell at
 every row end, including the short rows of the channels.
@@ -324,7 +328,7 @@ Scan
 Right after the floorplan every plain flop becomes its scan twin under the
 same name, with SE on ``scan_en``. SDFH has QN only, like DFFHQN, so nothing
 else changes. After a first, wire-length driven global placement the flops
-are stitched by location into eight chains of 1,203 or 1,204 flops. Each
+are stitched by location into eight chains of 1,357 or 1,358 flops. Each
 chain takes a stripe of the die, climbs the west half of it and comes down
 the east half, crossing rows of 5.4 um in turn. The last chain takes the
 stripe nearest the ``pclk`` flops, and the ``pclk`` flops follow it, nearest
