@@ -27,8 +27,11 @@ Fixes, all in one run:
   ``make targets``.
 * Placement repairs setup after ``repair_design``, without pin swaps.
 * The RTL of the same commit also stages the geometry step check, the
-  azimuth sum and the output fill, and loads the frame settings one cycle
-  after the port.
+  azimuth sum and the output fill, and loads the input unit's frame settings
+  through a clock gate, so the late port signals reach one enable pin instead
+  of about 200 flop enables. The settings still load on the edge that accepts
+  the frame's first beat, so the commit rule of the interface note holds (the
+  message of commit 927dd5e says otherwise, wrongly).
 
 .. list-table::
    :header-rows: 1
