@@ -86,6 +86,7 @@ proc port_flops {pattern} {
             lappend flops $inst
             continue
           }
+          lappend flops $inst
           foreach term [$inst getITerms] {
             set onward [expr {$inward ? [$term isOutputSignal] : [$term isInputSignal]}]
             if {$onward && [$term getNet] ne "NULL"} {

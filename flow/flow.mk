@@ -56,3 +56,109 @@ $(OUT)/place.png: $(OUT)/place.def scripts/layout_picture.tcl
 	@test -s $@
 
 picture: $(OUT)/place.png
+
+# CLOCK TREE, ROUTING AND FINISHING
+# Each stage reads the database of the one before and writes its own, so a
+# change restarts at the stage that changed. These stages leave scan_en free
+# in the functional constraints, so that shift paths get hold repair too,
+# and take the options that only the present layout tool has from tools/.
+LAYOUT_TOOL_TCL ?= tools/layout.tcl
+ECO_PARASITICS ?= $(BUILD_ROOT)/signoff/mld-$(VARIANT)/parasitics
+LAYOUT_ENV := MLD_SCAN_ENABLE_FREE=1 LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL) ECO_PARASITICS=$(ECO_PARASITICS)
+STAGE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/reports.tcl flow/fill.tcl $(LAYOUT_TOOL_TCL)
+layout_setting = $(shell printf 'source flow/settings.tcl\nputs [set $(1)]\n' | FLOW_VARIANT=$(VARIANT) tclsh)
+
+# run_stage NAME SCRIPT [SETTINGS] runs one stage into NAME.log and prints its figures.
+define run_stage
+	@echo "$(3) $(LAYOUT_ENV) $(PNR) $(2) > $(OUT)/$(1).log"
+	@start=$$(date +%s); \
+	  $(3) $(LAYOUT_ENV) $(PNR) $(2) > $(OUT)/$(1).log 2>&1 || { tail -20 $(OUT)/$(1).log; exit 1; }; \
+	  echo "STAGE $(1) took $$(($$(date +%s) - start)) s" >> $(OUT)/$(1).log
+	@grep -E '^STAGE' $(OUT)/$(1).log
+endef
+
+.PHONY: cts route finish gds eco layout check-clock-tree
+
+# The tree and the functional repair come first, then hold in scan shift.
+$(OUT)/cts.inputs: $(OUT)/place.odb FORCE
+	$(call stamp,$(OUT)/place.odb $(STAGE_COMMON) flow/cts.tcl flow/cts_shift.tcl constraints/mld_shift.sdc,$(TOOL_VERSIONS))
+
+$(OUT)/cts.odb $(OUT)/cts.def &: $(OUT)/cts.inputs
+	$(call run_stage,cts,flow/cts.tcl)
+	$(call run_stage,cts_shift,flow/cts_shift.tcl)
+
+cts: $(OUT)/cts.def
+
+$(OUT)/route.inputs: $(OUT)/cts.odb FORCE
+	$(call stamp,$(OUT)/cts.odb $(STAGE_COMMON) flow/route.tcl flow/ports.tcl,$(TOOL_VERSIONS))
+
+$(OUT)/route.odb $(OUT)/route.def $(OUT)/route.rpt &: $(OUT)/route.inputs
+	$(call run_stage,route,flow/route.tcl)
+
+route: $(OUT)/route.def
+
+$(OUT)/finish.inputs: $(OUT)/route.odb FORCE
+	$(call stamp,$(OUT)/route.odb $(STAGE_COMMON) flow/finish.tcl,$(TOOL_VERSIONS))
+
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/finish.inputs
+	$(call run_stage,finish,flow/finish.tcl)
+
+finish: $(OUT)/final.def
+
+# ECO
+# The ECO repairs what is left on the finished layout, with sign-off's own
+# parasitics where a sign-off run has left them, and writes final.* again.
+# It runs again whenever the finished layout is newer than its last run,
+# and what follows it reads final.* only after it.
+$(OUT)/eco.done: $(OUT)/final.odb flow/eco.tcl flow/ports.tcl constraints/mld_shift.sdc $(STAGE_COMMON)
+	$(call run_stage,eco_func,flow/eco.tcl,ECO_MODE=func)
+	$(call run_stage,eco_shift,flow/eco.tcl,ECO_MODE=shift)
+	touch $@
+
+eco: $(OUT)/eco.done
+
+# GDS
+# Cells are streamed from the platform's own layouts. The SRAMs have none
+# and stay black boxes.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_VTS = $(call layout_setting,vt_flavors)
+GDS_MACROS = $(call layout_setting,macro_masters)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(GDS_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(OUT)/final.gds: $(OUT)/eco.done scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py --def $(OUT)/final.def --out $@ --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box $(GDS_MACROS) > $(OUT)/gds.log 2>&1 \
+	  || { tail -20 $(OUT)/gds.log; exit 1; }
+	@grep -E '^GDS' $(OUT)/gds.log
+
+gds: $(OUT)/final.gds
+
+# FINAL PICTURE
+# A small picture of the signal metals in the final GDS.
+$(OUT)/final.png: $(OUT)/final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@ \
+	  > $(OUT)/final_picture.log 2>&1 || { tail -20 $(OUT)/final_picture.log; exit 1; }
+	@grep -E '^PICTURE' $(OUT)/final_picture.log
+
+# CLOCK TREE CHECK
+# Slew at every pin of both trees, and insertion and skew, at every corner
+# in both modes. Each mode is its own session, since the constraints differ.
+CLOCK_CHECK_MODES := func shift
+CLOCK_CHECK_TIMER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+check-clock-tree: $(OUT)/eco.done scripts/check_clock_tree.tcl
+	@mkdir -p $(OUT)/checks
+	@failed=0; \
+	for mode in $(CLOCK_CHECK_MODES); do \
+	  CHECK_DEF=$(OUT)/final.def CHECK_MODE=$$mode CHECK_REPORT=$(OUT)/checks/clock_tree_$$mode.rpt \
+	    $(CLOCK_CHECK_TIMER) scripts/check_clock_tree.tcl > $(OUT)/checks/clock_tree_$$mode.log 2>&1 || failed=1; \
+	  grep -q '^PASS' $(OUT)/checks/clock_tree_$$mode.rpt 2>/dev/null || failed=1; \
+	  cat $(OUT)/checks/clock_tree_$$mode.rpt 2>/dev/null || tail -20 $(OUT)/checks/clock_tree_$$mode.log; \
+	done; \
+	exit $$failed
+
+# ALL STAGES
+layout: $(OUT)/eco.done $(OUT)/final.gds $(OUT)/final.png

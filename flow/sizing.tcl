@@ -176,7 +176,7 @@ proc row_layout {widths} {
 # south edge, as a union of rectangles.
 set macro_y [expr {[snap_up $core_margin $macro_y_grid] - $core_margin}]
 set row_top [expr {$macro_y + $macro_height}]
-set kernel_y [expr {$row_top + $macro_halo}]
+set kernel_y [expr {$macro_y + [snap_up [expr {$macro_height + $macro_halo}] $macro_y_grid]}]
 lassign [row_layout [channel_widths $channel_density]] layout row_end
 set boxes {}
 foreach {role x} $layout {

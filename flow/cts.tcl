@@ -1,0 +1,210 @@
+source flow/settings.tcl
+source $::env(LAYOUT_TOOL_TCL)
+source flow/reports.tcl
+
+# DESIGN
+read_db $build_dir/place.odb
+source flow/corners.tcl
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M4 to M7 and mostly on M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# REGIONS
+# The pass-through regions have done their work once global placement has
+# put those flops beside their pins. The legalizer would keep every later
+# cell (port, tree, repair and hold buffers) out of them, which pushed the
+# east column's buffers into channel 4, so they are dissolved here.
+set db [ord::get_db]
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+}
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and its logic.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# CLOCK GATES
+# Each clock gate moves to the middle of its registers, so that its part of
+# the tree is built beside them. Placement had left the gate of the east
+# column in channel 4, 40 um from its flops.
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_clock_gate]} continue
+  set gate [sta::sta_to_db_inst $cell]
+  set xs {}
+  set ys {}
+  foreach output [$gate getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] > 0} {
+    $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+}
+detailed_placement
+
+# MACRO CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers. Their clock pins leave the clock net here and are
+# hung on the register tree once it stands.
+set macro_clock_pin clk
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm $macro_clock_pin]
+  lappend macro_clocks $inst [$iterm getNet]
+  $iterm disconnect
+}
+
+# CLOCK TREES
+# Both trees are built from the die's middle out and balanced across the
+# clock gates. The clock-path slew limit holds at the slow corner, so the
+# typical corner keeps well inside the 60 ps that sign-off allows there.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set root_buffer BUFx16f_ASAP7_75t_L
+set clock_slew_limit 60
+set clock_skew_limit 30
+set leaf_size 24
+set leaf_diameter 20
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable \
+  -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_diameter -balance_levels \
+  {*}[tool_options clock_tree_synthesis]
+set dbu [expr {double([$block getDefUnits])}]
+set die [$block getDieArea]
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  puts [format "CTS clk root %s at %.1f %.1f um, die middle at %.1f %.1f um" [[$iterm getInst] getName] \
+          [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {[$die xCenter] / $dbu}] [expr {[$die yCenter] / $dbu}]]
+}
+
+# MACROS ON THE REGISTER TREE
+# Each macro gets a buffer of its own beside the leaf buffer nearest its
+# clock pin, fed from that leaf's input, so that it sees about the leaf's
+# latency. Only leaves reached without a clock gate qualify, since the
+# macros were clocked ungated.
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni $::tree_buffers} continue
+    set output [$inst findITerm Y]
+    set onward [tree_leaves [$output getNet]]
+    if {[llength $onward] > 0} {
+      lappend leaves {*}$onward
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+set macro_buffer BUFx8_ASAP7_75t_L
+set index 0
+foreach {inst net} $macro_clocks {
+  set pin_box [[$inst findITerm $macro_clock_pin] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  foreach leaf [tree_leaves $net] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf of the [$net getName] tree for [$inst getName]"
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clkbuf_macro_$index]
+  set buffer_net [odb::dbNet_create $block clknet_macro_$index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $buffer_net
+  [$inst findITerm $macro_clock_pin] connect $buffer_net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS %s on %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$nearest_distance / $dbu}]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# PCLK INSERTION DELAY
+# In scan shift both clocks come from the tester in phase and are timed
+# together, so a pclk tree much shorter than the clk tree turns every path
+# between the two into a hold repair, whose buffers then slow the same
+# crossings in the functional mode. Buffers at the pclk root bring its mean
+# arrival up to that of clk at the slow corner instead. Functional
+# crossings are bounded without clock latency and don't see them.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_buffer BUFx4_ASAP7_75t_R
+set delay_tolerance 10
+set delay_buffers_max 16
+set target [mean_clock_arrival clk SS]
+set root_net [[$block findBTerm pclk] getNet]
+set pin_box [[$block findBTerm pclk] getBBox]
+set pin_location [list [expr {[$pin_box xCenter] / $dbu}] [expr {[$pin_box yCenter] / $dbu}]]
+set added 0
+while {[mean_clock_arrival pclk SS] < $target - $delay_tolerance && $added < $delay_buffers_max} {
+  insert_buffer -net [get_nets [$root_net getName]] -buffer_cell $delay_buffer -location $pin_location \
+    -buffer_name pclk_delay -net_name pclk_delay
+  estimate_parasitics -placement
+  incr added
+}
+detailed_placement
+puts [format "CTS pclk delayed by %d buffers, mean arrival %.1f ps against %.1f ps of clk at SS" \
+        $added [mean_clock_arrival pclk SS] $target]
+
+# PORT BUDGETS ON THE BUILT TREE
+# The constraints read again now refer the port delays to the register
+# nearest the mean clock arrival.
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "CTS before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# Setup binds at the slow corner and hold at the fast one. The macro inputs
+# need about 50 ps of hold at every corner, which the hold buffers in the
+# channels provide.
+set hold_margin 10
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# SAVE
+# The shift-mode pass that follows writes the stage's database and DEF.
+write_db $build_dir/cts_func.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $build_dir/cts_tree.rpt
+stage_report cts_func
