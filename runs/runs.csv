@@ -6,3 +6,6 @@ r03,base,placement,927dd5e,+16.7,0.0,,,,8204,53.5,synthesis with 10% extra late 
 r03s,strip,placement,927dd5e,+11.8,0.0,,,,8204,,strip trial through detailed placement on the same netlist
 r05,base,placement,8b10ce4,+28.4,0.0,,,,8152,53.1,clean-clone CI run; 46125 cells; coverage 99.8% lines and 99.3% branches; mutants 28 of 30 and 20 of 20
 r05s,strip,placement,8b10ce4,+16.0,0.0,,,,8174,58.7,strip from the base scan-inserted netlist; pins compared unchanged; north pins 6.210 um lower
+r06,base,cts,d577116,+26.2,0.0,+10.0,,,,,clock tree: 610 buffers; clk latency 253.8 to 273.3 ps and skew 19.6 ps at the tree; hold at FF
+r06,base,route,d577116,+24.8,0.0,+11.6,0,0,,,global and detailed route on M2 to M7; router check 0 violations; antennas 0
+r06,base,eco,d577116,+24.8,0.0,+16.7,0,0,,77.0,ECO in func and shift; final hold at FF +16.7 ps func and +16.8 ps shift; GDS written
