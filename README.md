@@ -15,30 +15,33 @@ layout revisions: base, and strip on a shorter outline.
 
 ## Targets and results
 
-Figures are from commit 8b10ce4 (the run of `bash .ci/run` on a clean
-clone, and the strip placement of the same netlist), except where a row names
-another run. Timing is at SS, 0.63 V, 100 C with 5% OCV. Nothing below is
-signed off: the whole sign-off command has not yet run on a routed layout.
+Placement and CI figures are from commit 8b10ce4 (the run of `bash .ci/run` on
+a clean clone, and the strip placement of the same netlist). Sign-off figures
+are from the first whole run of the sign-off command on the routed base
+(commit d577116, run r07). Timing is at SS, 0.63 V, 100 C with 5% OCV, and
+hold also at FF. Neither revision is signed off: that run ended SIGNOFF FAIL
+on DRC and on the missing run record, and the strip revision is placed but not
+yet routed.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock | 888 ps (1.126 GHz) | placed WNS +28.4 ps base and +16.0 ps strip, TNS 0, ideal clocks | met at placement; open after routing |
-| APB clock | 10 ns, asynchronous | constraints pass early sign-off | open until sign-off |
-| Uncertainty | setup 25 ps, hold 8 ps | in the constraints; early sign-off passes | open until sign-off |
-| Port budgets | as the specification's limits | early sign-off (sdc, constrained, exceptions) passes | open until sign-off |
-| Modes | func and shift | both constrained; early sign-off passes both | open until sign-off |
-| Hold at FF | no negative slack | not measured on this netlist | open |
-| Size | about 47,000 cells | 46,125 cells at `LANES` = 2, 13 macros | met |
+| Core clock | 888 ps (1.126 GHz) | sign-off setup slack +28.6 ps (func, SS); placed WNS +16.0 ps in the strip | met in the base |
+| Hold | no negative slack at SS or FF | sign-off hold slack +16.2 ps (FF) | met in the base |
+| APB clock | 10 ns, asynchronous | sign-off slack, sdc, constrained and crossings pass | met in the base |
+| Uncertainty and port budgets | setup 25 ps, hold 8 ps, budgets as the specification's limits | sign-off sdc and clocks pass (port skew 10.8 ps) | met in the base |
+| Modes | func and shift | both timed at SS, TT and FF; all slack items pass | met in the base |
+| Size | about 47,000 cells | 46,073 logic cells at `LANES` = 2, 13 macros | met |
 | Utilization | 50% base, 55% strip | 49.9% base, 54.9% strip | met |
 | Full scan | eight chains within 1% | 1,357 to 1,358 flops, flushed in simulation | met |
 | Clock gating | used | 15 gates, 39.1% of flops behind a gate | met |
 | SLVT share | at most 25% of cells | 7.1% after synthesis, 7.4% after placement | met at placement |
-| Static IR drop | at most 2% per rail | not measured at sign-off | open |
+| Static IR drop | at most 2% per rail | 1.37% (8.6 mV), an estimate since the SRAM views are typical only | met in the base |
+| DRC | no marker beyond a stock block's | 511 markers from the power grid's via stacks | open |
 | Input rate | at least 4.0 samples a cycle | 4.0 | met |
 | Output rate | at least 1.0 samples a lane-cycle | 1.0022 | met |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | met |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | met |
-| Equivalence | netlists equal to the RTL | synthesized and placed netlists proved equal | met to placement |
+| Equivalence | netlists equal to the RTL | synthesized, placed and final netlists proved equal | met in the base |
 | Pins | strip keeps west, east and south pins | 645 west, 581 east and 102 south pins unchanged; 66 north pins 6.210 um lower, in order | met at placement |
 
 ## Status
@@ -46,18 +49,19 @@ signed off: the whole sign-off command has not yet run on a routed layout.
 Closed at this commit: the full-size RTL, its testbench with coverage and
 mutants, the slot proof, synthesis and its equivalence proof, the designed
 floorplan with scan insertion and placement of both revisions within the
-period, early sign-off of the constraints, and the project's own checks (the
-floorplan and scan check, the scan flush, the four-state reset check and the
-targets check).
+period, the clock tree, routing, fill, GDS and ECO stages of the base, and
+the project's own checks (the floorplan and scan check, the scan flush, the
+four-state reset check and the targets check). The first whole sign-off run on
+the routed base passed 26 checks, among them timing in both modes at every
+corner, IR drop, LVS, routing, power and gate-level simulation.
 
-Open: the clock tree, routing, fill and GDS, the hand-off views, the ECO
-stage, and the whole sign-off run on both revisions, so neither revision is
-signed off. The first global route of the base overflowed beside the east
-end of the macro row, where the pass-through's second stage and the east pins
-meet; the run records say more. The flat design has no hierarchy, so there is
-no flat timing across levels to check. The locked limits plan 94,000 cells,
-twice the requirements' 47,000; the netlist is sized to the requirements, and
-the difference is listed in `signoff/pending`.
+Open: DRC of the base (the power grid's M5 to M8 via stacks, run r07), the
+run record of the sign-off figures, the strip revision's routing and sign-off,
+the hand-off views (LEF abstract, Liberty, pin file, SPEF) and RTL freeze.
+Each miss stands in `signoff/pending`. The flat design has no hierarchy, so
+there is no flat timing across levels to check. The locked limits plan 94,000
+cells, twice the requirements' 47,000; the netlist is sized to the
+requirements, and the difference is listed in `signoff/pending`.
 
 Runs and their records are in [runs/](runs/); the figures of every run that
 decided something are in `runs/runs.csv`.
