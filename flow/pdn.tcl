@@ -20,7 +20,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 run alike, so the mesh comes down to the M5 straps by stacked
 # vias. The default via arrays break the cut spacing of V6 and V7, and of V8.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+# A stack as tall as the M8 strap leaves M6 pads over their 0.64 um width
+# limit, so it is held to six rows of cuts; four rows cleared DRC but let the
+# drop reach 2.1%.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACROS

@@ -20,8 +20,9 @@ a clean clone, and the strip placement of the same netlist). Sign-off figures
 are from the first whole run of the sign-off command on the routed base
 (commit d577116, run r07). Timing is at SS, 0.63 V, 100 C with 5% OCV, and
 hold also at FF. Neither revision is signed off: that run ended SIGNOFF FAIL
-on DRC and on the missing run record, and the strip revision is placed but not
-yet routed.
+on DRC and on the missing run record. The DRC fault was then fixed in the
+power grid (runs r08 and r09, drc and ir only), but no whole run has been made
+on the fixed grid, and the strip revision is placed but not yet routed.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -35,8 +36,8 @@ yet routed.
 | Full scan | eight chains within 1% | 1,357 to 1,358 flops, flushed in simulation | met |
 | Clock gating | used | 15 gates, 39.1% of flops behind a gate | met |
 | SLVT share | at most 25% of cells | 7.1% after synthesis, 7.4% after placement | met at placement |
-| Static IR drop | at most 2% per rail | 1.37% (8.6 mV), an estimate since the SRAM views are typical only | met in the base |
-| DRC | no marker beyond a stock block's | 511 markers from the power grid's via stacks | open |
+| Static IR drop | at most 2% per rail | 1.93% (12.1 mV) on the committed grid (run r09), an estimate since the SRAM views are typical only | met in the base |
+| DRC | no marker beyond a stock block's | 0 on the committed grid (run r09); 511 before the via stacks were capped (run r07) | met in the base |
 | Input rate | at least 4.0 samples a cycle | 4.0 | met |
 | Output rate | at least 1.0 samples a lane-cycle | 1.0022 | met |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | met |
@@ -55,8 +56,7 @@ four-state reset check and the targets check). The first whole sign-off run on
 the routed base passed 26 checks, among them timing in both modes at every
 corner, IR drop, LVS, routing, power and gate-level simulation.
 
-Open: DRC of the base (the power grid's M5 to M8 via stacks, run r07), the
-run record of the sign-off figures, the strip revision's routing and sign-off,
+Open: a whole sign-off run on the fixed grid with its run record, the strip revision's routing and sign-off,
 the hand-off views (LEF abstract, Liberty, pin file, SPEF) and RTL freeze.
 Each miss stands in `signoff/pending`. The flat design has no hierarchy, so
 there is no flat timing across levels to check. The locked limits plan 94,000
