@@ -81,16 +81,26 @@ set clock_skew_limit 30
 set leaf_size 24
 set leaf_diameter 20
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
+# The clk tree is rooted at the die's middle. A buffer there takes over the
+# whole clock net and the tree is built below it, so the wire from the pin
+# up to it is the trunk. The middle falls on S1, and legalizing moves the
+# buffer to the nearest free site.
+set dbu [expr {double([$block getDefUnits])}]
+set die [$block getDieArea]
+set middle [list [expr {[$die xCenter] / $dbu}] [expr {[$die yCenter] / $dbu}]]
+set root [insert_buffer -net [get_nets clk] -buffer_cell $root_buffer -location $middle \
+            -buffer_name clk_root -net_name clk_root]
+set_dont_touch $root
+detailed_placement
+
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable \
   -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_diameter -balance_levels \
   {*}[tool_options clock_tree_synthesis]
-set dbu [expr {double([$block getDefUnits])}]
-set die [$block getDieArea]
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  lassign [[$iterm getInst] getLocation] x y
-  puts [format "CTS clk root %s at %.1f %.1f um, die middle at %.1f %.1f um" [[$iterm getInst] getName] \
-          [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {[$die xCenter] / $dbu}] [expr {[$die yCenter] / $dbu}]]
-}
+set root_inst [sta::sta_to_db_inst $root]
+lassign [$root_inst getLocation] x y
+puts [format "CTS clk root %s at %.1f %.1f um, die middle at %.1f %.1f um" [$root_inst getName] \
+        [expr {$x / $dbu}] [expr {$y / $dbu}] {*}$middle]
 
 # MACROS ON THE REGISTER TREE
 # Each macro gets a buffer of its own beside the leaf buffer nearest its

@@ -17,9 +17,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # HOLD IN SHIFT
-# The margin covers what routing adds, since no later stage repairs this
-# mode again.
-set shift_hold_margin 20
+# The margin is that of the functional repair. The ECO stage repairs this
+# mode again on the routed layout.
+set shift_hold_margin 10
 estimate_parasitics -placement
 puts "CTS shift mode before repair"
 report_worst_slack -min -digits 1

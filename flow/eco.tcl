@@ -66,9 +66,13 @@ proc net_signature {net} {
   lsort $pins
 }
 set before [dict create]
+set routed [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set before [$net getName] [net_signature $net]
+  if {[$net getWire] ne "NULL"} {
+    dict set routed [$net getName] 1
+  }
 }
 set placed_before [dict create]
 foreach inst [$block getInsts] {
@@ -102,12 +106,16 @@ foreach inst $locked {
 check_placement
 
 # The wires of every net whose pins changed or moved are taken out, and
-# the incremental route lays new guides for them.
+# the incremental route lays new guides for them. Repair takes out the
+# wires of some nets that it changed in other ways, and those are routed
+# again as well.
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set same [expr {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]}]
+  set unwired [expr {[dict exists $routed $name] && [$net getWire] eq "NULL"}]
+  if {$same && !$unwired} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
