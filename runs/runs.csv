@@ -12,4 +12,4 @@ r06,base,eco,d577116,+24.8,0.0,+16.7,0,0,,77.0,ECO in func and shift; final hold
 r07,base,signoff,d577116,+28.6,0.0,+16.2,0,511,8929,76.8,whole sign-off run: 26 passed; drc fails on 511 power-grid via-stack markers; record not yet written; IR 1.37%
 r08,base,signoff-partial,b2c5fd9+rows4,+57.6,0.0,+15.3,0,0,,,M5 to M8 via stacks capped at four rows: DRC clean; IR 2.14% VDD and 2.02% VSS fail; not committed
 r09,base,signoff-partial,b2c5fd9+rows6,+24.0,0.0,+16.0,0,0,,,M5 to M8 via stacks held to six rows: DRC clean and IR 1.93%; committed
-r10,base,signoff-partial,r10 scripts,+75.1,0.0,+8.6,0,0,,,clk rooted near the die centre; ECO reroutes its own opens; slack routing drc ir pass; IR 1.93%
+r10,base,signoff-partial,6b7d124,+75.1,0.0,+8.6,0,0,,,clk rooted near the die centre; ECO reroutes its own opens; slack routing drc ir pass; IR 1.93%

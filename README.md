@@ -54,7 +54,10 @@ period, the clock tree, routing, fill, GDS and ECO stages of the base, and
 the project's own checks (the floorplan and scan check, the scan flush, the
 four-state reset check and the targets check). The first whole sign-off run on
 the routed base passed 26 checks, among them timing in both modes at every
-corner, IR drop, LVS, routing, power and gate-level simulation.
+corner, IR drop, LVS, routing, power and gate-level simulation. The latest
+layout (commit 6b7d124, run r10), with the capped grid and the clk tree rooted
+at the die centre, passes the slack, routing, drc and ir checks (setup
++75.1 ps, hold +8.6 ps at FF, IR drop 1.93%).
 
 Open: a whole sign-off run on the fixed grid with its run record, the strip revision's routing and sign-off,
 the hand-off views (LEF abstract, Liberty, pin file, SPEF) and RTL freeze.
