@@ -128,8 +128,32 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-signoff: $(OUT)/final.def $(OUT)/final.gds $(OUT)/synth.v
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES)
+# make signoff [VARIANT=strip] builds every stage of the revision, from
+# synthesis to the GDS and the hand-off views, runs the sign-off command whole
+# and then the project's own checks on the finished layout: the scan flush on
+# the scan-inserted and the final netlist, the four-state reset check, the
+# targets, the clock-tree check and, for the strip, the pin comparison of the
+# two finished revisions. Every check runs, and the target fails unless the
+# command says SIGNOFF PASS and every own check passes.
+SIGNOFF_LOG = $(BUILD_ROOT)/checks/signoff-$(VARIANT).log
+SIGNOFF_OWN := scan-flush@$(BUILD_ROOT)/base/scan.v scan-flush@$(OUT)/final.v xcheck targets check-clock-tree
+ifeq ($(VARIANT),strip)
+SIGNOFF_OWN += pins-compare-final
+endif
+
+signoff: $(OUT)/eco.done $(OUT)/final.gds $(OUT)/views.done
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOG); \
+	tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || failed="sign-off"; \
+	for check in $(SIGNOFF_OWN); do \
+	  target=$${check%%@*}; netlist=$${check#*@}; \
+	  if [ "$$netlist" != "$$check" ]; then args="NETLIST=$$netlist"; else args=""; fi; \
+	  if $(MAKE) --no-print-directory $$target $$args; then echo "PASS $$check"; \
+	  else echo "FAIL $$check"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff $(VARIANT): failed:$$failed"; exit 1; fi; \
+	echo "make signoff $(VARIANT): the command and every own check passed"
 
 clean:
 	rm -rf $(OUT)

@@ -2,6 +2,7 @@
 # make floorplan and make place build $(OUT). VARIANT=strip places the
 # base's scan-inserted netlist on the shorter die, so it brings the base's
 # placement up to date first.
+DESIGN_NAME := mld_top
 LAYOUT_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl constraints/mld_func.sdc
 FLOORPLAN_SCRIPTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/sizing.tcl flow/pdn.tcl flow/pins.tcl \
@@ -77,7 +78,7 @@ define run_stage
 	@grep -E '^STAGE' $(OUT)/$(1).log
 endef
 
-.PHONY: cts route finish gds eco layout check-clock-tree
+.PHONY: cts route finish gds eco layout check-clock-tree views
 
 # The tree and the functional repair come first, then hold in scan shift.
 $(OUT)/cts.inputs: $(OUT)/place.odb FORCE
@@ -159,6 +160,30 @@ check-clock-tree: $(OUT)/eco.done scripts/check_clock_tree.tcl
 	  cat $(OUT)/checks/clock_tree_$$mode.rpt 2>/dev/null || tail -20 $(OUT)/checks/clock_tree_$$mode.log; \
 	done; \
 	exit $$failed
+
+# HAND-OFF VIEWS
+# The finished revision as an integrator takes it: GDS, LEF abstract, pin
+# file, netlist and constraints, and parasitics and a timing view at each
+# corner, each corner in a session of its own. The views take the functional
+# constraints with scan_en held, as a user of the block sees it.
+VIEW_CORNERS := SS TT FF
+VIEW_DIR = $(OUT)/views
+
+$(OUT)/views.done: $(OUT)/eco.done $(OUT)/final.gds flow/views.tcl scripts/write_pins.tcl $(LAYOUT_COMMON) constraints/mld_shift.sdc
+	@mkdir -p $(VIEW_DIR)
+	VIEW_DIR=$(VIEW_DIR) VIEW_KIND=abstract $(PNR) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
+	@grep -E '^VIEWS' $(VIEW_DIR)/abstract.log
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "VIEW_DIR=$(VIEW_DIR) VIEW_KIND=timing VIEW_CORNER=$$corner $(PNR) flow/views.tcl"; \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_KIND=timing VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_DIR)/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/timing_$$corner.log; exit 1; }; \
+	  grep -E '^VIEWS' $(VIEW_DIR)/timing_$$corner.log; \
+	done
+	cp $(OUT)/final.gds $(VIEW_DIR)/$(DESIGN_NAME).gds
+	touch $@
+
+views: $(OUT)/views.done
 
 # ALL STAGES
 layout: $(OUT)/eco.done $(OUT)/final.gds $(OUT)/final.png

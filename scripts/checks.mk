@@ -6,7 +6,7 @@ BENCH_SIM ?= tools/sim_bench.sh
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard models/fakeram_*.sv)
 
-.PHONY: scan-flush xcheck targets pins-compare
+.PHONY: scan-flush xcheck targets pins-compare pins-compare-final
 
 # SCAN SHIFT
 # make scan-flush [NETLIST=file] shifts zeros, ones and a random pattern
@@ -67,3 +67,10 @@ targets: $(OUT)/place.odb $(BUILD_ROOT)/base/scan.v scripts/check_targets.tcl
 # PINS OF THE TWO REVISIONS
 pins-compare: $(BUILD_ROOT)/base/pins.csv $(BUILD_ROOT)/strip/pins.csv $(BUILD_ROOT)/base/sizing.tcl
 	tclsh scripts/compare_pins.tcl $^
+
+# The finished revisions' pins, from their hand-off views.
+pins-compare-final: FORCE
+	$(MAKE) --no-print-directory VARIANT=base views
+	$(MAKE) --no-print-directory VARIANT=strip views
+	tclsh scripts/compare_pins.tcl $(BUILD_ROOT)/base/views/mld_top.pins.csv $(BUILD_ROOT)/strip/views/mld_top.pins.csv \
+	  $(BUILD_ROOT)/base/sizing.tcl

@@ -9,7 +9,9 @@ related_clocks = [["clk", "pclk"]]
 variant = "base"
 
 [files]
-synth = "build/$variant/synth.v"
+# Both revisions are laid out from the one synthesized netlist, which the
+# base builds: the strip places the base's scan-inserted netlist.
+synth = "build/base/synth.v"
 def = "build/$variant/final.def"
 gds = "build/$variant/final.gds"
 
