@@ -70,7 +70,9 @@ read_sdc $view_sdc
 file delete $view_sdc
 set_propagated_clock [all_clocks]
 
+# The view is timed on the parasitics as written, read back from the file.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/${design}_$view_corner.spef
+read_spef $view_dir/${design}_$view_corner.spef
 write_timing_model -library_name ${design}_$view_corner -corner $view_corner $view_dir/${design}_$view_corner.lib
 puts "VIEWS $variant timing view at $view_corner in $view_dir"

@@ -229,12 +229,21 @@ if {!$built} {
   }
   # A routed layout is extracted. A placed one takes the clock wires on M5,
   # where the router puts most of them.
+  # The extraction goes through a SPEF file, as sign-off's does: timed
+  # straight from the extractor, the clk tree read about 90 ps short.
   if {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef_file [file join $build_root checks targets-$variant.spef]
+    write_spef $spef_file
+    read_spef $spef_file
   } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
+  # Skew is the tree's own spread. The OCV derates would add a tenth of the
+  # insertion delay between the early and the late reading of the same pin,
+  # and the timing checks already carry them, so they are taken off here.
+  unset_timing_derate
   foreach clock_port $clock_ports {
     foreach timing_corner $timing_corners {
       sta::redirect_string_begin
