@@ -112,6 +112,10 @@ sim:
 doc/images/place_base.png: $(BUILD_ROOT)/base/place.png
 	convert $< -resize 800x -colors 64 $@
 
+# The signal metals of each finished revision, drawn from its GDS.
+doc/images/final_%.png: $(BUILD_ROOT)/%/final.png
+	convert $< -colors 64 $@
+
 # CONTINUOUS INTEGRATION
 CI_STEPS := bench formal xcheck synth eq place eq-place early check-floorplan scan-flush targets
 
