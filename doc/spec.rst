@@ -353,3 +353,13 @@ The floorplan, with its derivation, is in the floorplan notes. In short, the
 eleven 256x128 macros form one row along the south edge of the core, in pairs
 that face each other across channels, with the logic band above them running
 west to east in data-flow order.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 60cdb84, its last change, from which every
+layout of both revisions is built. Coverage joined CI at the freeze: every
+landing runs the bench with its coverage and mutants through the sign-off
+command. From the freeze on, a change to the RTL needs a reason from a
+sign-off report, a review or a failing test, given in its commit message and
+in a run record.

@@ -13,3 +13,6 @@ r07,base,signoff,d577116,+28.6,0.0,+16.2,0,511,8929,76.8,whole sign-off run: 26 
 r08,base,signoff-partial,b2c5fd9+rows4,+57.6,0.0,+15.3,0,0,,,M5 to M8 via stacks capped at four rows: DRC clean; IR 2.14% VDD and 2.02% VSS fail; not committed
 r09,base,signoff-partial,b2c5fd9+rows6,+24.0,0.0,+16.0,0,0,,,M5 to M8 via stacks held to six rows: DRC clean and IR 1.93%; committed
 r10,base,signoff-partial,6b7d124,+75.1,0.0,+8.6,0,0,,,clk rooted near the die centre; ECO reroutes its own opens; slack routing drc ir pass; IR 1.93%
+r11,base,signoff,60cdb84,+75.1,0.0,+8.6,0,0,8845,49.9,whole sign-off PASS (scripts of 5647a6f); IR 1.93%; clk skew 44.5 ps at SS over the 30 ps tree bound
+r11,strip,signoff,60cdb84,+24.5,0.0,+10.2,0,0,8784,54.9,whole sign-off PASS from the base's scan-inserted netlist; IR 1.92%; clk skew 47.9 ps at SS
+r12,base,layout,60cdb84,+19.5,0.0,+10.4,0,,,,leaf balancing after the tree: clk skew 52.7 ps at SS against 44.5; dropped

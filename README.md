@@ -11,60 +11,64 @@ stages. The block is flat, in ASAP7, on a core clock of 888 ps (1.126 GHz)
 with APB3 configuration on its own 100 MHz clock, and it is built in two
 layout revisions: base, and strip on a shorter outline.
 
-![Placed base revision](doc/images/place_base.png)
+![Finished base revision, signal metals drawn from the GDS](doc/images/final_base.png)
 
 ## Targets and results
 
-Placement and CI figures are from commit 8b10ce4 (the run of `bash .ci/run` on
-a clean clone, and the strip placement of the same netlist). Sign-off figures
-are from the first whole run of the sign-off command on the routed base
-(commit d577116, run r07). Timing is at SS, 0.63 V, 100 C with 5% OCV, and
-hold also at FF. Neither revision is signed off: that run ended SIGNOFF FAIL
-on DRC and on the missing run record. The DRC fault was then fixed in the
-power grid (runs r08 and r09, drc and ir only), but no whole run has been made
-on the fixed grid, and the strip revision is placed but not yet routed.
+Figures are from the whole sign-off runs of both revisions (run r11: RTL of
+commit 60cdb84, layout scripts of commit 5647a6f), each of which ended
+SIGNOFF PASS, and from the project's own checks on the same layouts. Timing
+is at SS, 0.63 V, 100 C with 5% OCV, hold also at FF. The block is flat, so
+there is no hierarchy to time across levels.
 
-| Target | Limit | Measured | Status |
-|---|---|---|---|
-| Core clock | 888 ps (1.126 GHz) | sign-off setup slack +28.6 ps (func, SS); placed WNS +16.0 ps in the strip | met in the base |
-| Hold | no negative slack at SS or FF | sign-off hold slack +16.2 ps (FF) | met in the base |
-| APB clock | 10 ns, asynchronous | sign-off slack, sdc, constrained and crossings pass | met in the base |
-| Uncertainty and port budgets | setup 25 ps, hold 8 ps, budgets as the specification's limits | sign-off sdc and clocks pass (port skew 10.8 ps) | met in the base |
-| Modes | func and shift | both timed at SS, TT and FF; all slack items pass | met in the base |
-| Size | about 47,000 cells | 46,073 logic cells at `LANES` = 2, 13 macros | met |
-| Utilization | 50% base, 55% strip | 49.9% base, 54.9% strip | met |
-| Full scan | eight chains within 1% | 1,357 to 1,358 flops, flushed in simulation | met |
-| Clock gating | used | 15 gates, 39.1% of flops behind a gate | met |
-| SLVT share | at most 25% of cells | 7.1% after synthesis, 7.4% after placement | met at placement |
-| Static IR drop | at most 2% per rail | 1.93% (12.1 mV) on the committed grid (run r09), an estimate since the SRAM views are typical only | met in the base |
-| DRC | no marker beyond a stock block's | 0 on the committed grid (run r09); 511 before the via stacks were capped (run r07) | met in the base |
-| Input rate | at least 4.0 samples a cycle | 4.0 | met |
-| Output rate | at least 1.0 samples a lane-cycle | 1.0022 | met |
-| Coverage | 90% of lines and branches | 99.8% and 99.3% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | met |
-| Equivalence | netlists equal to the RTL | synthesized, placed and final netlists proved equal | met in the base |
-| Pins | strip keeps west, east and south pins | 645 west, 581 east and 102 south pins unchanged; 66 north pins 6.210 um lower, in order | met at placement |
+| Target | Limit | Base | Strip | Status |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 28 checks | met |
+| Core clock | 888 ps (1.126 GHz) | setup slack +75.1 ps | +24.5 ps | met |
+| Hold | no negative slack at SS or FF | +8.6 ps (FF) | +10.2 ps (FF) | met |
+| APB clock | 10 ns, asynchronous | slack, sdc, constrained and crossings pass | same | met |
+| Uncertainty and port budgets | setup 25 ps, hold 8 ps, budgets as the specification's limits | port-register skew 12.8 ps (limit 44.4 ps) | 12.4 ps | met |
+| Modes | func and shift | both timed at SS, TT and FF | same | met |
+| Size | about 47,000 cells | 46,073 logic cells at `LANES` = 2, 13 macros | same netlist | met |
+| Utilization | 50% base, 55% strip | 49.9% | 54.9% | met |
+| Full scan | eight chains within 1% | 1,357 to 1,358 flops, flushed on the scan-inserted and the final netlist | same chains | met |
+| Clock gating | used | 15 gates, 39.1% of flops behind a gate | same | met |
+| SLVT share | at most 25% of cells | 6.3% of the layout | 5.7% | met |
+| clk skew (the tree's own bound) | 30 ps at each corner | 44.5 ps at SS, 24.0 ps at FF | 47.9 ps, 24.8 ps | open at SS |
+| Clock slew | 60 ps at TT | 33.4 ps at registers | 32.5 ps | met |
+| Static IR drop | at most 2% per rail | 1.93% (12.1 mV) | 1.92% | met, an estimate (typical-only SRAM views) |
+| DRC | no marker beyond a stock block's | 0 | 0 | met |
+| LVS, routing, antennas | clean | pass (the kit has no antenna rules) | pass | met |
+| Power | reported | 97.5 mW on the workload at SS, 75.8 mW of it the SRAMs | 97.5 mW | reported |
+| Input rate | at least 4.0 samples a cycle | 4.0 | same RTL | met |
+| Output rate | at least 1.0 samples a lane-cycle | 1.0022 | same RTL | met |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | same RTL | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | same RTL | met |
+| Equivalence | netlists equal to the RTL | synthesized, placed and final netlists | final netlist | met |
+| Pins | strip keeps west, east and south pins | - | 645 west, 581 east, 102 south unchanged; 66 north 6.21 um lower, in order | met |
 
 ## Status
 
-Closed at this commit: the full-size RTL, its testbench with coverage and
-mutants, the slot proof, synthesis and its equivalence proof, the designed
-floorplan with scan insertion and placement of both revisions within the
-period, the clock tree, routing, fill, GDS and ECO stages of the base, and
-the project's own checks (the floorplan and scan check, the scan flush, the
-four-state reset check and the targets check). The first whole sign-off run on
-the routed base passed 26 checks, among them timing in both modes at every
-corner, IR drop, LVS, routing, power and gate-level simulation. The latest
-layout (commit 6b7d124, run r10), with the capped grid and the clk tree rooted
-at the die centre, passes the slack, routing, drc and ir checks (setup
-+75.1 ps, hold +8.6 ps at FF, IR drop 1.93%).
+Closed: the full-size RTL, frozen at commit 60cdb84 (specification, section
+RTL freeze), its testbench with
+coverage and mutants in CI, the slot proof, synthesis and its equivalence
+proof, the designed floorplan with scan insertion, placement, clock tree,
+routing, fill, ECO and GDS of both revisions, their hand-off views, and a
+whole sign-off run of each revision ending SIGNOFF PASS, recorded in
+`runs/signoff.csv`.
 
-Open: a whole sign-off run on the fixed grid with its run record, the strip revision's routing and sign-off,
-the hand-off views (LEF abstract, Liberty, pin file, SPEF) and RTL freeze.
-Each miss stands in `signoff/pending`. The flat design has no hierarchy, so
-there is no flat timing across levels to check. The locked limits plan 94,000
-cells, twice the requirements' 47,000; the netlist is sized to the
-requirements, and the difference is listed in `signoff/pending`.
+Open:
+
+- clk skew at SS is over the 30 ps bound that the tree is built to (44.5 ps
+  base, 47.9 ps strip, by the targets check), so `make signoff` fails on the
+  targets check in both revisions. Sign-off's own clock checks pass. Run r12
+  traced it to two overloaded tree buffers and the SRAM clock buffers; a
+  balancing step made it worse and was dropped.
+- Hold at FF is met with under 11 ps of margin in both revisions, the
+  thinnest figure of either run.
+- The locked limits plan 94,000 cells, twice the requirements' 47,000. The
+  netlist is sized to the requirements, and the difference is listed in
+  `signoff/pending`.
 
 Runs and their records are in [runs/](runs/); the figures of every run that
 decided something are in `runs/runs.csv`.
@@ -90,10 +94,11 @@ simulation and the targets check. Other targets:
 |---|---|
 | `make synth` | synthesis at the slow corner |
 | `make place VARIANT=base` | floorplan, scan insertion and placement (`VARIANT=strip` for the strip revision) |
-| `make layout` | clock tree, routing, fill, GDS |
+| `make layout` | clock tree, routing, fill, ECO and GDS |
+| `make views` | hand-off views: GDS, LEF abstract, pin file, netlist, constraints, and SPEF and Liberty at SS, TT and FF |
 | `make sim T=workload` | one bench run in the four-state simulator |
 | `make pins-compare` | pin comparison of the two revisions |
-| `make signoff` | the whole flow and the sign-off command on the final layout |
+| `make signoff` | every stage to the views, the sign-off command whole, then the scan flush on the scan-inserted and final netlists, the four-state reset check, the targets, the clock-tree check and, for the strip, the finished pins against the base; fails unless all pass |
 
 `build/` holds every output and is never committed.
 
