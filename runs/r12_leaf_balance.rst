@@ -49,6 +49,11 @@ up one step, with the macro buffers at BUFx16f and the gates at LVT.
 Each round brought the late count down (33, 10, 6, 11) but moved the latest
 leaf up (302, 305, 307, 309 ps), since a parent sized up loads its own parent
 and slows the other branches there. The step made skew worse and was dropped.
-The next try is to split the two overloaded level-5 buffers, so that their
-leaves are driven like the rest, and to give the SRAM clock pins a buffer
-sized for 25 fF.
+
+A second variant split each such parent instead: a copy of the parent, fed
+from the same net and placed among its late leaves, took those leaves over.
+At the tree stage the late leaves then arrived at up to 325 ps, so they are
+late for the length of wire from the tree to them, not for their parent's
+load. The BUFx16f macro buffer alone brought the latest SRAM from 307 to
+302 ps. Neither variant went further. The tree's topology, which the tree
+builder chooses, is where the next attempt has to start.

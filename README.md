@@ -62,8 +62,9 @@ Open:
 - clk skew at SS is over the 30 ps bound that the tree is built to (44.5 ps
   base, 47.9 ps strip, by the targets check), so `make signoff` fails on the
   targets check in both revisions. Sign-off's own clock checks pass. Run r12
-  traced it to two overloaded tree buffers and the SRAM clock buffers; a
-  balancing step made it worse and was dropped.
+  traced it to about 30 leaves under two level-5 buffers, late for the wire
+  to them, and to the SRAM clock buffers; two balancing steps after the tree
+  made it worse and were dropped.
 - Hold at FF is met with under 11 ps of margin in both revisions, the
   thinnest figure of either run.
 - The locked limits plan 94,000 cells, twice the requirements' 47,000. The
