@@ -75,7 +75,7 @@ pins-compare-final``):
      - Strip
    * - Scan flush, final netlist, eight chains
      - pass
-     - not run on the strip's final netlist here
+     - pass
    * - SLVT share, layout
      - 6.3%
      - 5.7%
@@ -87,7 +87,7 @@ pins-compare-final``):
      - 9.2 ps / 5.8 ps
    * - Clock-tree slew at every pin, each corner and mode
      - pass (worst 56.1 ps at SS)
-     - not run here
+     - pass (worst 58.8 ps at SS)
    * - Finished pins against the base
      - -
      - 645 west, 581 east, 102 south unchanged, 66 north moved by 6.21 um
