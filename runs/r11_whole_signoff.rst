@@ -98,3 +98,10 @@ as sign-off reads it, and without the derates, which the timing checks already
 carry, it reads 44.5 ps. That is still over the 30 ps that the tree is built
 to, so ``make signoff`` fails on it in both revisions. Run r12 looks for the
 cause.
+
+``make signoff`` was then run from a clean clone of commit 094e7b8, first for
+the base (22 minutes) and then for the strip (20 minutes), with the sign-off
+command at 8 cores. It rebuilt every stage, and both whole runs again ended
+SIGNOFF PASS, with the record check comparing against ``runs/signoff.csv``.
+The own checks passed except the targets check, on clk skew at SS, with the
+same figures as above, so the target failed in both revisions.

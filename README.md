@@ -61,7 +61,8 @@ Open:
 
 - clk skew at SS is over the 30 ps bound that the tree is built to (44.5 ps
   base, 47.9 ps strip, by the targets check), so `make signoff` fails on the
-  targets check in both revisions. Sign-off's own clock checks pass. Run r12
+  targets check in both revisions (clean clone of commit 094e7b8, where both
+  sign-off runs passed again). Sign-off's own clock checks pass. Run r12
   traced it to about 30 leaves under two level-5 buffers, late for the wire
   to them, and to the SRAM clock buffers; two balancing steps after the tree
   made it worse and were dropped.
