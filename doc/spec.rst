@@ -196,6 +196,13 @@ lane count at the slow corner, with registers kept (run r03):
 Two lanes come nearest the planned 47,000 cells, so ``LANES`` is 2. With one
 lane the output count at full input rate would halve (section Throughput).
 
+The planned size is the estimate of about 47,000 cells, and the design meets
+it at two lanes. The locked limits hold a ceiling, not the plan: their
+``cells`` setting is 94,000, twice the estimate, because synthesis settings
+alone (adder mapping, Vt order, area or delay scripts) moved the count of one
+RTL by about half. The size check lets synthesis give up to 1.5 times that
+setting, and the netlist of two lanes lies far below it.
+
 Units
 -----
 

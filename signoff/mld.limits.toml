@@ -78,3 +78,20 @@ min = 4.0
 [[goal]]
 figure = "bench_out_samples_per_lane_cycle"
 min = 1.0
+
+# OUTLINE
+# Width 1.6 times the height at 50% utilization of the frozen scan-inserted netlist: 228.096 x 142.560 um.
+# The strip revision keeps the width and cedes a full-width north strip of 23 rows (136.350 um high).
+[[goal]]
+figure = "die_area_um2"
+max = 32600
+
+[[goal]]
+figure = "die_width_um"
+min = 227.9
+max = 228.3
+
+[[goal]]
+figure = "die_height_um"
+min = 136.3
+max = 142.6

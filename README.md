@@ -68,9 +68,6 @@ Open:
   made it worse and were dropped.
 - Hold at FF is met with under 11 ps of margin in both revisions, the
   thinnest figure of either run.
-- The locked limits plan 94,000 cells, twice the requirements' 47,000. The
-  netlist is sized to the requirements, and the difference is listed in
-  `signoff/pending`.
 
 Runs and their records are in [runs/](runs/); the figures of every run that
 decided something are in `runs/runs.csv`.
