@@ -12,3 +12,10 @@ proc tool_options {command} {
     }
   }
 }
+
+# A re-fit keeps the logic it is given: no step may swap pins, rebuild
+# logic or drop inverters. The setting is stored in the database, so the
+# later stages keep it.
+proc keep_logic_structure {} {
+  set_opt_config -keep_logic 1
+}
