@@ -7,7 +7,8 @@ OUT := $(BUILD_ROOT)/$(VARIANT)
 export FLOW_VARIANT := $(VARIANT)
 export BUILD_ROOT
 
-SIGNOFF_CONFIG := signoff/mld.toml
+SIGNOFF_CONFIG := $(if $(filter strip,$(VARIANT)),signoff/mld_strip.toml,signoff/mld.toml)
+SIGNOFF_ARGS ?=
 SIGNOFF := env -u MLD_SCAN_ENABLE_FREE signoff
 SIGNOFF_CORES ?= 4
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -138,7 +139,8 @@ ci:
 # the scan-inserted and the final netlist, the four-state reset check, the
 # targets, the clock-tree check and, for the strip, the pin comparison of the
 # two finished revisions. Every check runs, and the target fails unless the
-# command says SIGNOFF PASS and every own check passes.
+# command says SIGNOFF PASS and every own check passes. SIGNOFF_ARGS=--record
+# has the command write its figures to runs/signoff.csv.
 SIGNOFF_LOG = $(BUILD_ROOT)/checks/signoff-$(VARIANT).log
 SIGNOFF_OWN := scan-flush@$(BUILD_ROOT)/base/scan.v scan-flush@$(OUT)/final.v xcheck targets check-clock-tree
 ifeq ($(VARIANT),strip)
@@ -148,7 +150,7 @@ endif
 signoff: $(OUT)/eco.done $(OUT)/final.gds $(OUT)/views.done
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOG); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); \
 	tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || failed="sign-off"; \
 	for check in $(SIGNOFF_OWN); do \
 	  target=$${check%%@*}; netlist=$${check#*@}; \

@@ -1,16 +1,22 @@
 source flow/settings.tcl
 source flow/libraries.tcl
+source $::env(LAYOUT_TOOL_TCL)
 file mkdir $build_dir
 
 # NETLIST
-# The base starts from synthesis and takes its scan flops here. The strip
-# starts from the base's scan-inserted netlist.
+# The base starts from synthesis and takes its scan flops here. The strip is
+# a re-fit of the base: it starts from the base's final netlist without its
+# buffers, so that it keeps the logic that the base's repairs built, and its
+# own repairs may only size cells and add buffers.
 if {$variant eq "base"} {
   read_verilog $synth_netlist
+  link_design $design
 } else {
-  read_verilog $scan_netlist
+  read_verilog $refit_netlist
+  link_design $design
+  remove_buffers
+  keep_logic_structure
 }
-link_design $design
 read_sdc $func_sdc
 
 # SIZING

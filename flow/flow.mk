@@ -1,21 +1,22 @@
 # LAYOUT
-# make floorplan and make place build $(OUT). VARIANT=strip places the
-# base's scan-inserted netlist on the shorter die, so it brings the base's
-# placement up to date first.
+# make floorplan and make place build $(OUT). VARIANT=strip re-fits the
+# base's final netlist to the shorter die, so it brings the base's layout
+# up to date first.
 DESIGN_NAME := mld_top
+LAYOUT_TOOL_TCL ?= tools/layout.tcl
 LAYOUT_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl constraints/mld_func.sdc
 FLOORPLAN_SCRIPTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/sizing.tcl flow/pdn.tcl flow/pins.tcl \
-  flow/scan_swap.tcl scripts/write_pins.tcl
+  flow/scan_swap.tcl scripts/write_pins.tcl $(LAYOUT_TOOL_TCL)
 PLACE_SCRIPTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/floorplan_figures.tcl
 
 ifeq ($(VARIANT),base)
 FLOORPLAN_INPUTS := $(OUT)/synth.v
 else
-FLOORPLAN_INPUTS := $(BUILD_ROOT)/base/scan.v $(BUILD_ROOT)/base/sizing.tcl $(BUILD_ROOT)/base/pins.csv
+FLOORPLAN_INPUTS := $(BUILD_ROOT)/base/final.v $(BUILD_ROOT)/base/sizing.tcl $(BUILD_ROOT)/base/pins.csv
 
-$(BUILD_ROOT)/base/scan.v $(BUILD_ROOT)/base/sizing.tcl $(BUILD_ROOT)/base/pins.csv &: FORCE
-	$(MAKE) --no-print-directory VARIANT=base place
+$(BUILD_ROOT)/base/final.v $(BUILD_ROOT)/base/sizing.tcl $(BUILD_ROOT)/base/pins.csv &: FORCE
+	$(MAKE) --no-print-directory VARIANT=base eco
 endif
 
 .PHONY: floorplan place picture
@@ -30,7 +31,7 @@ FLOORPLAN_OUTPUTS += $(OUT)/sizing.tcl
 endif
 
 $(FLOORPLAN_OUTPUTS) &: $(OUT)/floorplan.inputs
-	$(PNR) flow/floorplan.tcl > $(OUT)/floorplan.log 2>&1 || { tail -20 $(OUT)/floorplan.log; exit 1; }
+	LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL) $(PNR) flow/floorplan.tcl > $(OUT)/floorplan.log 2>&1 || { tail -20 $(OUT)/floorplan.log; exit 1; }
 	@grep -E '^(SIZING|SCAN|FLOORPLAN)' $(OUT)/floorplan.log || true
 
 floorplan: $(OUT)/floorplan.odb
@@ -63,7 +64,6 @@ picture: $(OUT)/place.png
 # change restarts at the stage that changed. These stages leave scan_en free
 # in the functional constraints, so that shift paths get hold repair too,
 # and take the options that only the present layout tool has from tools/.
-LAYOUT_TOOL_TCL ?= tools/layout.tcl
 ECO_PARASITICS ?= $(BUILD_ROOT)/signoff/mld-$(VARIANT)/parasitics
 LAYOUT_ENV := MLD_SCAN_ENABLE_FREE=1 LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL) ECO_PARASITICS=$(ECO_PARASITICS)
 STAGE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/reports.tcl flow/fill.tcl $(LAYOUT_TOOL_TCL)

@@ -12,6 +12,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 # Netlists, and the base's files that the strip reuses
 set synth_netlist $base_dir/synth.v
 set scan_netlist $base_dir/scan.v
+set refit_netlist $base_dir/final.v
 set sizing_file $base_dir/sizing.tcl
 set base_pin_file $base_dir/pins.csv
 set func_sdc constraints/mld_func.sdc
@@ -95,6 +96,10 @@ set clock_layers M4-M7
 # PLACEMENT
 set place_density 0.68
 set place_seed 1
+
+# CLOCK TREE
+# The skew bound is derived in the specification, section Clock tree.
+set clock_skew_limit 30
 
 # SCAN
 set scan_chains 8
