@@ -329,9 +329,9 @@ The bridge raises a request only while it sees the acknowledge low.
 Clocks, resets and test
 -----------------------
 
-* ``clk`` has one tree rooted at the middle of the die. ``pclk`` clocks only
-  the APB bridge, its synchronizers and its half of the handshake, near the
-  south edge.
+* ``clk`` has one tree rooted at the middle of the die (section Clock
+  tree). ``pclk`` clocks only the APB bridge, its synchronizers and its half
+  of the handshake, near the south edge.
 * Clock gates (``mld_clock_gate``, one ICG cell with its test enable on
   ``scan_en``) sit on the pass-through stages, each resampler lane, the
   geometry recursion, the staging and committed sets of the register file,
@@ -352,6 +352,55 @@ Clocks, resets and test
   plain ones after the floorplan and are stitched by location after the first
   global placement. Chain 7 carries the ``pclk`` flops at its tail behind a
   lockup latch. In shift mode both clocks run at 10 ns in phase.
+
+Clock tree
+----------
+
+The ``clk`` tree is built to a skew of at most 30 ps and an insertion delay
+of at most 300 ps, both at the slow corner (SS, maximum RC). Skew here is the
+spread of the clock arrival over every register and SRAM clock pin of one
+clock, from the earliest early arrival to the latest late one, with the
+on-chip variation derates taken off. The timing checks carry those derates
+themselves. The figures below are from the base layout of run r13, which
+repeats run r11.
+
+The bound comes from what the tree has to protect:
+
+* Port budgets. The constraints refer every port delay to the mean clock
+  arrival at the registers, and sign-off holds each port register within 5%
+  of the period (44.4 ps) of that mean. A port register can lie anywhere in
+  the spread, so the spread must stay under 44.4 ps. A bound of 30 ps keeps
+  a third of it for what routing and the port buffers add after the tree is
+  built.
+* Hold at FF with the 8 ps uncertainty. The shortest paths are scan hops from
+  one flop's output to the next flop's scan input, with a clock-to-output of
+  26.8 ps and a hold time of 8.0 ps at FF. Such a hop holds without a buffer
+  while the skew between its two flops is under about 11 ps. The tree's
+  delays at FF are 0.59 of those at SS (insertion 172 against 290 ps), so
+  30 ps at SS is about 18 ps at FF, and a hop between distant leaves needs at
+  most one small hold buffer. Hops within a leaf see almost no skew.
+* SRAM windows. The SRAMs have typical timing views only, which the
+  constraints derate by 10% at every corner. Their 50 ps hold time becomes
+  55 ps, which needs hold buffers at every SRAM input whatever the skew, and
+  their setup and read paths had 112.8 and 286.5 ps of slack at SS. The SRAM
+  clock pins hang on buffers of their own beside a leaf, so they see a
+  leaf's latency and set no tighter bound than the flops.
+* The sum loop. The timer finds no path from a sum bank's output to a sum
+  bank's input, since the running sum is registered between the two, so no
+  SRAM-to-SRAM path limits the skew.
+
+The insertion delay bound protects the chip. The 5% derates on the early
+and the late side make a clock path of length ``L`` that the chip does not
+share with the block read ``0.1 L`` of extra skew at the chip's checks into
+the block's ports, 30 ps at 300 ps.
+
+Two effects set the skew that a layout reaches. The timer reads every clock
+pin earlier in the early analysis than in the late one, even with the
+derates off, because the cell library gives each input pin a range of
+capacitance (0.30 to 0.43 fF at a flop's clock pin) and the early analysis
+takes the low end. That is about 4% of the insertion delay, 11 ps at SS.
+The rest is the tree's own spread of late arrivals, 33 ps after routing in
+run r13, which the tree builder estimates at 17 ps on its wire model.
 
 Floorplan
 ---------

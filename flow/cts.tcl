@@ -77,7 +77,6 @@ foreach inst [$block getInsts] {
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set root_buffer BUFx16f_ASAP7_75t_L
 set clock_slew_limit 60
-set clock_skew_limit 30
 set leaf_size 24
 set leaf_diameter 20
 set_max_transition -clock_path $clock_slew_limit [all_clocks]

@@ -16,3 +16,8 @@ r10,base,signoff-partial,6b7d124,+75.1,0.0,+8.6,0,0,,,clk rooted near the die ce
 r11,base,signoff,60cdb84,+75.1,0.0,+8.6,0,0,8845,49.9,whole sign-off PASS (scripts of 5647a6f); IR 1.93%; clk skew 44.5 ps at SS over the 30 ps tree bound
 r11,strip,signoff,60cdb84,+24.5,0.0,+10.2,0,0,8784,54.9,whole sign-off PASS from the base's scan-inserted netlist; IR 1.92%; clk skew 47.9 ps at SS
 r12,base,layout,60cdb84,+19.5,0.0,+10.4,0,,,,leaf balancing after the tree: clk skew 52.7 ps at SS against 44.5; dropped
+r13,base,route,60cdb84,+53.4,0.0,+9.7,0,0,,,committed tree again at the route stage: clk skew 44.5 ps at SS and 24.0 at FF (targets check)
+r13,base,route,60cdb84,+19.3,0.0,+9.3,0,0,,,A1 root at the clock pins' centroid and rule-based wire estimates: clk skew 64.5 ps at SS; dropped
+r13,base,route,60cdb84,+13.8,0.0,+10.6,0,0,,,A2 tree evened out on estimated delays: clk skew 42.7 ps at SS; dropped
+r13,base,route,60cdb84,+36.0,0.0,+7.6,0,0,,,A3 tree built without data paths: clk skew 45.1 ps at SS and 30.2 at FF; dropped
+r13,base,route,60cdb84,+38.8,0.0,+8.4,0,0,,,A4 SLVT tree buffers: clk skew 38.7 ps at SS and 31.5 at FF; dropped

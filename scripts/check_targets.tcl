@@ -3,7 +3,6 @@ source scripts/floorplan_figures.tcl
 
 # TARGETS
 set slvt_share_max 0.25                      ;# of the standard cells
-set clock_skew_max 30.0                      ;# ps at every corner, the bound the tree is built to
 
 # LAYOUT
 # The latest stage of the variant, or the layout named in TARGETS_DB.
@@ -253,8 +252,8 @@ if {!$built} {
         error "cannot read the latency of $clock_port at $timing_corner:\n$text"
       }
       note "$clock_port insertion, $timing_corner" "$low to $high ps" "reported"
-      judge "$clock_port skew, $timing_corner" "$skew ps" "at most $clock_skew_max ps" \
-        [expr {$skew <= $clock_skew_max}]
+      judge "$clock_port skew, $timing_corner" "$skew ps" "at most $clock_skew_limit ps" \
+        [expr {$skew <= $clock_skew_limit}]
     }
   }
 }
