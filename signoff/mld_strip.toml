@@ -1,6 +1,6 @@
 # Sign-off configuration of the strip revision: the base's configuration,
 # and the re-fit's own judgement against the base's finished layout.
-include = ["signoff/mld.limits.toml", "signoff/mld.common.toml"]
+include = ["signoff/mld.limits.toml", "signoff/mld.common.toml", "signoff/mld_strip.faults.toml"]
 name = "mld-$variant"
 
 [vars]

@@ -1,0 +1,42 @@
+# SCAN SHIFT
+# Each command runs make with -o on the built files that the check reads, so
+# that make takes them as they are. The copy's scripts are newer than the
+# layout, and make would otherwise build it again.
+[[fault]]
+name = "scan_enable_tied"
+build = "tclsh tests/faults/tie_scan_enable.tcl"
+command = "make -o build/base/scan.v scan-flush NETLIST=build/base/scan.v"
+says = "SCAN FLUSH FAIL"
+needs = ["build/base/scan.v"]
+
+# FOUR-STATE RESET
+[[fault]]
+patch = "tests/faults/result_flag_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+# FLOORPLAN AND SCAN
+[[fault]]
+name = "macro_turned"
+build = "tclsh tests/faults/turn_macro.tcl"
+command = "CHECK_DESIGN=build/base/place.def make -o build/base/place.def check-floorplan"
+says = "so its pins do not face its channel"
+needs = ["build/base/place.def", "build/base/scan.v"]
+
+# TARGETS
+# The placed layout is judged, since the final one misses the skew bound.
+[[fault]]
+name = "slvt_netlist"
+build = "tclsh tests/faults/slvt_netlist.tcl"
+command = "TARGETS_DB=build/base/place.odb make -o build/base/place.odb -o build/base/scan.v targets"
+says = "at most 25.0%            FAIL"
+needs = ["build/base/place.odb", "build/base/scan.v"]
+
+# CLOCK TREE SLEW
+[[fault]]
+name = "long_clock_wire"
+build = "tclsh tests/faults/long_clock_wire.tcl"
+command = "make -o build/base/eco.done check-clock-tree"
+says = "FAIL 1 finding(s)"
+needs = ["build/base/final.def"]
+release = true
