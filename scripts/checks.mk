@@ -6,7 +6,7 @@ BENCH_SIM ?= tools/sim_bench.sh
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard models/fakeram_*.sv)
 
-.PHONY: scan-flush xcheck targets pins-compare pins-compare-final
+.PHONY: scan-flush xcheck targets pins-compare pins-compare-final views-readback
 
 # SCAN SHIFT
 # make scan-flush [NETLIST=file] shifts zeros, ones and a random pattern
@@ -74,3 +74,37 @@ pins-compare-final: FORCE
 	$(MAKE) --no-print-directory VARIANT=strip views
 	tclsh scripts/compare_pins.tcl $(BUILD_ROOT)/base/views/mld_top.pins.csv $(BUILD_ROOT)/strip/views/mld_top.pins.csv \
 	  $(BUILD_ROOT)/base/sizing.tcl
+
+# HAND-OFF VIEWS READ BACK
+# make views-readback [VARIANT=strip] reads the finished revision's views as
+# a chip integrator does, each read in a session of its own. The LEF abstract
+# is placed as a macro at a small top and timed with each corner's Liberty,
+# the pin file is compared with the final DEF, and the netlist is timed with
+# its slow-corner SPEF. The views are read as they stand, not rebuilt.
+READBACK_DIR = $(BUILD_ROOT)/readback/$(VARIANT)
+READBACK_CORNERS := SS TT FF
+READBACK_SPEF_CORNER := SS
+READBACK_SESSIONS = $(READBACK_CORNERS:%=macro@%) pins netlist@$(READBACK_SPEF_CORNER)
+READBACK_FIGURES_macro := lef pinfile liberty placed supplies access tracks insertion period ideal output input
+READBACK_FIGURES_pins := def pinfile
+READBACK_FIGURES_netlist := netlist spef slack output input
+
+views-readback: scripts/readback_views.tcl scripts/write_pins.tcl
+	@mkdir -p $(READBACK_DIR)
+	@failed=0; \
+	for session in $(READBACK_SESSIONS); do \
+	  step=$${session%@*}; corner=$${session#$$step}; corner=$${corner#@}; log=$(READBACK_DIR)/$$step$${corner:+_$$corner}.log; \
+	  case $$step in macro) figures="$(READBACK_FIGURES_macro)";; pins) figures="$(READBACK_FIGURES_pins)";; \
+	    *) figures="$(READBACK_FIGURES_netlist)";; esac; \
+	  if ! READBACK_STEP=$$step READBACK_CORNER=$$corner READBACK_DIR=$(READBACK_DIR) \
+	    $(PNR) scripts/readback_views.tcl > $$log 2>&1; then \
+	    grep -E '^(READBACK|DIFF)' $$log; tail -3 $$log; echo "FAIL $$session, see $$log"; failed=1; continue; \
+	  fi; \
+	  grep -E '^(READBACK|DIFF)' $$log; \
+	  for figure in $$figures; do \
+	    grep -q "^READBACK $$figure: " $$log || { echo "FAIL $$session: no $$figure figure"; failed=1; }; \
+	  done; \
+	  grep -q "^READBACK $$step complete" $$log || { echo "FAIL $$session: not complete"; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "views-readback $(VARIANT): failed"; exit 1; fi; \
+	echo "views-readback $(VARIANT): every view read back"
