@@ -208,6 +208,12 @@ rounded up to 23 rows, 6.21 um. The die loses its top 6.21 um, the origin
 stays, and macros keep their places. The scan-inserted netlist then fills
 54.9% of the rows.
 
+The strip is a re-fit of the finished base. It starts from the base's final
+netlist with every buffer removed, which keeps the logic that the base's
+repairs built, and its own repairs may only size cells and add buffers. The
+sign-off configuration of the strip checks that against the base's final
+layout (``frozen``, logic and pin order).
+
 Pins
 ----
 
@@ -334,8 +340,8 @@ the east half, crossing rows of 5.4 um in turn. The last chain takes the
 stripe nearest the ``pclk`` flops, and the ``pclk`` flops follow it, nearest
 first, behind a DLLx1 lockup latch on ``clk``. No chain ends on the first
 stage of a synchronizer. The netlist written right after stitching is the
-scan-inserted netlist, from which both revisions are placed. Repair then
-builds the buffer tree on ``scan_en``.
+scan-inserted netlist, from which the base is placed. Repair then builds
+the buffer tree on ``scan_en``.
 
 Placement
 ---------

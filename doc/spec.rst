@@ -400,7 +400,12 @@ derates off, because the cell library gives each input pin a range of
 capacitance (0.30 to 0.43 fF at a flop's clock pin) and the early analysis
 takes the low end. That is about 4% of the insertion delay, 11 ps at SS.
 The rest is the tree's own spread of late arrivals, 33 ps after routing in
-run r13, which the tree builder estimates at 17 ps on its wire model.
+run r13, which the tree builder estimates at 17 ps on its wire model. The
+flow therefore balances the routed tree on its extracted delays, by moving
+tree cells between the R, L and SL flavours, which changes no wire. The
+balance aims at a window of 26 ps, 4 ps inside the bound, for what the ECO
+adds. In run r13 it took the base from 44.5 to 27.2 ps at SS and from 24.0
+to 21.9 ps at FF.
 
 Floorplan
 ---------

@@ -10,6 +10,11 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
+# CLOCK BALANCE
+# The flavours that the balance chose for the tree's cells on the extracted
+# routed tree. They keep footprint and pins, so no wire changes.
+source $build_dir/clock_balance.tcl
+
 # FILL
 fill_rows
 

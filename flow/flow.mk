@@ -91,15 +91,16 @@ $(OUT)/cts.odb $(OUT)/cts.def &: $(OUT)/cts.inputs
 cts: $(OUT)/cts.def
 
 $(OUT)/route.inputs: $(OUT)/cts.odb FORCE
-	$(call stamp,$(OUT)/cts.odb $(STAGE_COMMON) flow/route.tcl flow/ports.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(OUT)/cts.odb $(STAGE_COMMON) flow/route.tcl flow/ports.tcl flow/clock_balance.tcl,$(TOOL_VERSIONS))
 
-$(OUT)/route.odb $(OUT)/route.def $(OUT)/route.rpt &: $(OUT)/route.inputs
+$(OUT)/route.odb $(OUT)/route.def $(OUT)/route.rpt $(OUT)/clock_balance.tcl &: $(OUT)/route.inputs
 	$(call run_stage,route,flow/route.tcl)
+	$(call run_stage,clock_balance,flow/clock_balance.tcl)
 
 route: $(OUT)/route.def
 
 $(OUT)/finish.inputs: $(OUT)/route.odb FORCE
-	$(call stamp,$(OUT)/route.odb $(STAGE_COMMON) flow/finish.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(OUT)/route.odb $(OUT)/clock_balance.tcl $(STAGE_COMMON) flow/finish.tcl,$(TOOL_VERSIONS))
 
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/finish.inputs
 	$(call run_stage,finish,flow/finish.tcl)

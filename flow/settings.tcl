@@ -98,8 +98,11 @@ set place_density 0.68
 set place_seed 1
 
 # CLOCK TREE
-# The skew bound is derived in the specification, section Clock tree.
+# The skew bound is derived in the specification, section Clock tree. The
+# balance on the routed tree aims at a narrower window, for what the ECO and
+# the other revision add.
 set clock_skew_limit 30
+set clock_balance_width 26
 
 # SCAN
 set scan_chains 8

@@ -3,12 +3,13 @@ Run r13: the clk tree against its 30 ps bound
 
 Run r11 left the base's clk skew at 44.5 ps at SS by the targets check,
 against the 30 ps bound that the specification derives (section Clock
-tree). This run looked for the cause and tried four changes to the tree.
-Each was laid out from the committed placement of the base through the
-clock tree and routing, extracted, and measured with the targets check and
-with the late arrival at every register clock pin. None met the bound, so
-the committed tree is unchanged and the miss stays listed in
-``signoff/pending``.
+tree). This run looked for the cause and tried five changes. The first four
+changed how the tree is built, were laid out from the committed placement of
+the base through the clock tree and routing, extracted, and measured with
+the targets check and with the late arrival at every register clock pin.
+None of them met the bound. The fifth, a balance of the routed tree by the
+cells' threshold flavour, met it in both revisions and is now a stage of the
+flow.
 
 Cause
 -----
@@ -121,17 +122,76 @@ after routing. A3 made the tree 35 ps longer for no gain. A4 cut insertion
 by 54 ps and skew at SS by 5.8 ps, but skew at FF rose to 31.5 ps, over the
 bound, as the SLVT buffers leave the wire a larger share of each stage.
 
+None of the four met the bound. A4 gave the lowest reading at SS (38.7 ps),
+still 8.7 ps over. The capacitance range alone takes 11 ps at SS, so the
+tree's own late spread has to fall below about 19 ps, which none of the
+tree builder's settings came near after routing.
+
+Balance on the routed tree
+--------------------------
+
+The fifth attempt leaves the tree builder's tree and its wires as they are
+and evens out the delays that the extraction reads. A tree cell changes
+threshold flavour (R, L or SL), which keeps footprint and pins, so no wire
+moves and the router's patches stay valid. A flavour step moves the pins
+below a leaf by 6 to 11 ps at SS. ``flow/clock_balance.tcl`` does it in a
+session of its own after routing, on the extracted tree with the derates
+off, and the finishing stage applies the chosen flavours.
+
+* Siblings that sit to one side of their median move one flavour together
+  where that narrows their parent's range. Behind the geometry unit's clock
+  gate, half the leaves were RVT and half LVT, 10.7 ps apart, so that this
+  gate's flops alone spanned 31 ps.
+* From the cells nearest the root down, a cell whose range leaves a window
+  of 26 ps around the middle of the clock's range moves one flavour towards
+  the middle, if that brings its range closer to the window.
+* Rounds go on while they gain. The best round is kept, and everything is
+  taken back if a corner ends worse than it began.
+
+A first version that moved single leaves towards the middle stopped at
+31.6 ps, with the gated leaves split between flavours at both ends. The
+version with the sibling step reached 29.0 ps with a window of 29 ps and
+27.2 ps with the window of 26 ps.
+
+Figures from the balance stage's own log (the routed tree, before and after)
+and from the targets check on the finished layouts, after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base
+     - Strip
+   * - clk skew at SS, routed tree
+     - 44.5 to 27.2 ps
+     - 38.5 to 28.2 ps
+   * - clk skew at FF, routed tree
+     - 24.0 to 22.0 ps
+     - 27.8 to 24.7 ps
+   * - tree cells that changed flavour
+     - 140
+     - 178
+   * - targets check, finished layout
+     - 27.2 ps at SS, 21.9 ps at FF
+     - 28.2 ps at SS, 24.7 ps at FF
+   * - insertion at SS, finished layout
+     - 254.0 to 281.2 ps
+     - 241.3 to 269.5 ps
+   * - setup slack after the ECO, SS
+     - +48.5 ps (+52.5 ps unbalanced)
+     - +13.8 ps
+   * - hold slack after the ECO, FF
+     - +9.5 ps (+10.1 ps unbalanced)
+     - +10.9 ps
+
+The strip is the re-fit of run r14. Its setup slack is lower than the base's
+for its placement, not for the balance: it was +9.7 ps at the route stage,
+before the balance ran, with the worst path from ``lp_valid`` into the
+geometry unit. The slack figures are the flow's own, from its extraction.
+
 Outcome
 -------
 
-The committed tree stays as in run r11. It misses the bound at SS only, and
-its layout is the best of these at both corners taken together. A4 gives the
-lowest reading at SS (38.7 ps), which is still 8.7 ps over. The capacitance
-range alone takes 11 ps at SS, so the tree's own late spread would have to
-fall below about 19 ps, which none of the tree builder's settings tried here
-came near after routing. What remains is a tree whose top is placed by
-script and balanced on extracted delays, branch by branch, which this run
-did not attempt.
-
-Not checked: the strip was not laid out with any of these trees, and none of
-them went through the ECO stage or the sign-off command.
+The balance is part of the flow, and ``clk-skew-ss`` is gone from
+``signoff/pending``. The sign-off figures of both revisions with it are
+those of run r15.

@@ -21,3 +21,5 @@ r13,base,route,60cdb84,+19.3,0.0,+9.3,0,0,,,A1 root at the clock pins' centroid 
 r13,base,route,60cdb84,+13.8,0.0,+10.6,0,0,,,A2 tree evened out on estimated delays: clk skew 42.7 ps at SS; dropped
 r13,base,route,60cdb84,+36.0,0.0,+7.6,0,0,,,A3 tree built without data paths: clk skew 45.1 ps at SS and 30.2 at FF; dropped
 r13,base,route,60cdb84,+38.8,0.0,+8.4,0,0,,,A4 SLVT tree buffers: clk skew 38.7 ps at SS and 31.5 at FF; dropped
+r13,base,eco,60cdb84,+48.5,0.0,+9.5,0,0,,,A5 balance of the routed tree by threshold flavour (140 cells): clk skew 27.2 ps at SS and 21.9 at FF; adopted
+r13,strip,eco,60cdb84,+13.8,0.0,+10.9,0,0,,,A5 on the re-fit strip (178 cells): clk skew 28.2 ps at SS and 24.7 at FF; adopted
