@@ -23,3 +23,7 @@ r13,base,route,60cdb84,+36.0,0.0,+7.6,0,0,,,A3 tree built without data paths: cl
 r13,base,route,60cdb84,+38.8,0.0,+8.4,0,0,,,A4 SLVT tree buffers: clk skew 38.7 ps at SS and 31.5 at FF; dropped
 r13,base,eco,60cdb84,+48.5,0.0,+9.5,0,0,,,A5 balance of the routed tree by threshold flavour (140 cells): clk skew 27.2 ps at SS and 21.9 at FF; adopted
 r13,strip,eco,60cdb84,+13.8,0.0,+10.9,0,0,,,A5 on the re-fit strip (178 cells): clk skew 28.2 ps at SS and 24.7 at FF; adopted
+r14,strip,place,60cdb84,+14.1,0.0,,,,8161,58.6,re-fit of the base's final netlist without its 9877 buffers; band 61.4% and channels 46.7% at placement
+r14,strip,signoff,60cdb84,,,,,,,,first whole run of the re-fit on its unbalanced tree: SIGNOFF PASS with 29 checks
+r15,base,signoff,60cdb84,+76.2,0.0,+7.3,0,0,8848,49.9,make signoff from a clean checkout of 0417aaf: SIGNOFF PASS 28 checks and every own check; clk skew 27.2 ps at SS; IR 1.93%; 97.7 mW
+r15,strip,signoff,60cdb84,+16.0,0.0,+10.8,0,0,8908,54.9,make signoff from a clean checkout of 0417aaf: SIGNOFF PASS 29 checks with frozen logic and pin order; clk skew 28.1 ps at SS; IR 1.91%

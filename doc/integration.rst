@@ -1,0 +1,362 @@
+Gallegos-MLD integration notes
+==============================
+
+Gallegos-MLD is hardened as one flat ASAP7 block, ``mld_top``, with its
+eleven 256x128 and two 32x46 SRAMs inside. The processor carries two of
+these blocks, one per polarization. There are two layout revisions with the
+same 1,394 signal pins. The strip revision cedes the top 6.21 um of the base
+to the raw-data compressor to the north. It is a re-fit of the base's final
+netlist (run record Run r14: the strip re-fit), so the two differ only in
+cell sizes and buffers. In run r15 the sign-off ``frozen`` check of the
+strip found no change of logic or pin order against the base.
+
+The figures below are from run r15, a ``make signoff`` of both revisions
+from clean checkouts of commit 0417aaf. A figure marked as read back was
+measured with ``make views-readback`` on the hand-off views that run r15
+wrote (run record Run r15: hand-off views read back). Bit-level behaviour at
+the ports is given in the Gallegos-MLD interface, and is not repeated here.
+
+Outline and pins
+----------------
+
+The block is placed at R0. Its data then flow from west to east, the line
+parameters enter from the north, and configuration, clocks, resets and scan
+come from the south. The outline, pin counts and layers below were read
+back from the LEF abstract and the pin file. In run r15, ``make
+pins-compare-final`` found the strip's west, east and south pins unchanged
+and its north pins moved down by the strip's depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Strip
+   * - Outline
+     - 228.096 x 142.560 um
+     - 228.096 x 136.350 um
+   * - West pins (M4, M6)
+     - 645 (118, 527)
+     - the same pins at the same places
+   * - East pins (M4, M6)
+     - 581 (86, 495)
+     - the same pins at the same places
+   * - North pins (M5, M7)
+     - 66 (33, 33), centres at y = 142.360 um
+     - the same pins 6.21 um lower, at y = 136.150 um
+   * - South pins (M5, M7)
+     - 102 (52, 50)
+     - the same pins at the same places
+
+Every pin is a rectangle 0.4 um deep from the edge. It is 0.024 um wide on
+M4 and M5 and 0.032 um wide on M6 and M7. West and east pins lie between
+y = 0.656 and 134.268 um, so they stay clear of the strip. Beside the macro
+row, below 85.58 um, they use M6 only. Each pass-through bit has the same
+height on both edges. The north pins span x = 98.460 to 129.616 um, over the
+geometry unit, and the south pins sit in the mouths of the macro channels
+between x = 20.604 and 183.248 um. The order of the pins and the groups in
+each channel mouth are given in the Gallegos-MLD floorplan notes, section
+Pins.
+
+Every pin is centred on a track of the platform's grid (M4 and M5 at a
+pitch of 0.048 um, M6 and M7 at 0.064 um). When the block's origin lies on a
+multiple of 0.192 um in both directions and the chip keeps the platform's
+tracks, the pins stay on the chip's tracks.
+We read the abstract back at a top with the block at (19.2, 19.2) um and
+found all 1,394 pins on tracks, each with an access point for the router.
+
+Routing layers
+--------------
+
+Inside the block, signals are routed on M2 to M7 and clocks on M4 to M7. The
+power grid uses M1, M2, M5, M6, M8 and M9. The LEF abstract obstructs every
+layer from M1 to M9 over the whole outline, so the chip routes nothing across
+the block and reaches it only at its edge pins. The Pad layer above M9 is
+left free.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Their pins are the top
+straps of the grid, 21 of each on M9, 1.6 um wide at a pitch of 10.8 um and
+running north to south. The left edges of the ``VDD`` straps lie at
+x = 8.34 + 10.8k um and those of the ``VSS`` straps at x = 5.74 + 10.8k um
+(k = 0 to 20). They run from y = 0.531 um to 142.029 um in the base and to
+135.819 um in the strip.
+
+The chip feeds the block through these straps only. Inside, M9 joins M8 at
+the same pitch, M8 comes down to M5 by stacked vias, and M5 joins the M2 and
+M1 rails and the SRAMs' M4 rails. The widths and pitches are given in the
+Gallegos-MLD floorplan notes, section Power grid.
+
+Sign-off in run r15 measured a static drop of 1.93% (12.1 mV) in the base
+and 1.91% (12.1 mV) in the strip, both on ``VDD`` at the kernel SRAM of lane
+0, against the specification's limit of 2% per rail. It was measured with
+the M9 straps as ideal sources, so the drop of the chip's own grid down to
+the straps adds to it. Held to 2% from bump to cell, the chip's grid has
+0.07% left. The power of the workload at SS was 97.7 mW in both revisions,
+of which 75.8 mW (base) and 75.9 mW (strip) is in the SRAMs.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 888 ps and ``pclk`` at 10 ns, asynchronous to it. In scan
+shift both come from the tester at 10 ns in phase. Each clock has its own
+tree inside the block, and the timing views give its insertion delay as the
+clock-tree path of the clock pin. The figures below were read back at a top
+that drives each clock pin with the constraints' BUFx4_ASAP7_75t_R and
+applies their 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base ``clk``
+     - Base ``pclk``
+     - Strip ``clk``
+     - Strip ``pclk``
+   * - SS
+     - 254.0 to 281.6 ps
+     - 267.2 to 277.9 ps
+     - 241.3 to 269.9 ps
+     - 270.3 to 282.7 ps
+   * - TT
+     - 186.5 to 209.2 ps
+     - 192.8 to 200.2 ps
+     - 179.9 to 204.4 ps
+     - 196.1 to 205.5 ps
+   * - FF
+     - 148.8 to 171.0 ps
+     - 150.5 to 156.2 ps
+     - 145.0 to 170.0 ps
+     - 153.6 to 161.3 ps
+
+The project's targets check of run r15 read ``clk`` skew of 27.2 ps (base)
+and 28.1 ps (strip) at SS, and 21.9 and 24.7 ps at FF, against the bound of
+30 ps that the Gallegos-MLD specification derives (section Clock tree).
+
+``rst_n`` and ``presetn`` are active low and asynchronous to both clocks.
+Each must be held low for at least 40 ns (Gallegos-MLD specification,
+section Clocks, resets and test). Each is synchronized in two stages in its
+own domain and in the other one, so it takes effect two cycles after the pin
+falls and ends two cycles after it rises (Gallegos-MLD interface, section
+Resets). The constraints bound the path from either pin to its synchronizers
+by one core period, 888 ps, and check no hold there.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers. An
+input budget is the time that the chip may take up to the pin, and an output
+budget the time that the chip needs after it. The early (hold) budget is 0
+on every port. The block's constraints assume a BUFx2_ASAP7_75t_R driver on
+each input, a BUFx4_ASAP7_75t_R on each clock, 4 fF on each output,
+uncertainties of 25 ps for setup and 8 ps for hold, and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Bits
+     - Edge
+     - Clock
+     - Functional
+     - Scan shift
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - in
+     - 131
+     - west
+     - ``clk``
+     - 355 ps
+     - 4.0 ns
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - west
+     - ``clk``
+     - 400 ps
+     - 4.5 ns
+   * - ``pt_in_data``, ``pt_in_valid``
+     - in
+     - 513
+     - west
+     - ``clk``
+     - 480 ps
+     - 4.0 ns
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - out
+     - 67
+     - east
+     - ``clk``
+     - 400 ps
+     - 4.5 ns
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - east
+     - ``clk``
+     - 355 ps
+     - 4.0 ns
+   * - ``pt_out_data``, ``pt_out_valid``
+     - out
+     - 513
+     - east
+     - ``clk``
+     - 445 ps
+     - 4.5 ns
+   * - ``lp_data``, ``lp_valid``
+     - in
+     - 65
+     - north
+     - ``clk``
+     - 355 ps
+     - 4.0 ns
+   * - ``lp_ready``
+     - out
+     - 1
+     - north
+     - ``clk``
+     - 400 ps
+     - 4.5 ns
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - in
+     - 47
+     - south
+     - ``pclk``
+     - 5.0 ns
+     - 4.0 ns
+   * - ``prdata``, ``pready``, ``pslverr``
+     - out
+     - 34
+     - south
+     - ``pclk``
+     - 5.0 ns
+     - 4.5 ns
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 9
+     - south
+     - ``clk``
+     - 355 ps
+     - 4.0 ns
+   * - ``scan_out[6:0]``
+     - out
+     - 7
+     - south
+     - ``clk``
+     - 400 ps
+     - 4.5 ns
+   * - ``scan_out[7]``
+     - out
+     - 1
+     - south
+     - ``pclk``
+     - 400 ps
+     - 4.5 ns
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - in
+     - 4
+     - south
+     -
+     -
+     -
+
+The chip meets these budgets as written when its own port registers are
+clocked at the block's mean insertion, which lies within the ranges above.
+A chip that times the block's Liberty view with ideal clocks gets the
+insertion taken off at the clock pin, but at its earliest value for inputs
+and its latest for outputs. At SS such a top read 34 ps more slack at
+``s_axis_tdata[0]`` than the block's own budget check in both revisions,
+and 24 ps (base) and 21 ps (strip) more at ``m_axis_tdata[0]`` (read back).
+The budgets above, and not that slack, are what the chip must meet.
+
+Scan and test mode
+------------------
+
+In functional operation ``scan_en`` must be held low. When it is high, it
+selects the scan path of every flop and opens every clock gate through the
+gate's test enable. In scan shift ``scan_en`` is high and both clocks run at
+10 ns in phase. The eight chains run from ``scan_in[i]`` to
+``scan_out[i]`` and hold 1,357 or 1,358 flops each. Chain 7 ends on the
+``pclk`` flops behind a lockup latch, so ``scan_out[7]`` is launched by
+``pclk``. The chains are described in the Gallegos-MLD floorplan notes,
+section Scan.
+
+Views
+-----
+
+``make views`` writes the views of each revision into ``build/base/views``
+and ``build/strip/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - Layout
+     - ``mld_top.gds``
+     - Merge into the chip's layout. The SRAMs are empty cells named
+       ``fakeram_256x128`` and ``fakeram_32x46``, which the chip's merge
+       must fill.
+   * - LEF abstract
+     - ``mld_top.lef``
+     - Placement and routing of the chip
+   * - Pin file
+     - ``mld_top.pins.csv``
+     - Name, side, layer, centre and size of every signal pin
+   * - Liberty
+     - ``mld_top_SS.lib``, ``mld_top_TT.lib``, ``mld_top_FF.lib``
+     - Timing of the chip at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), setup at SS and hold at SS and FF
+   * - Netlist
+     - ``mld_top.v``
+     - Flat timing and simulation of the chip, without fill and tap cells
+   * - Parasitics
+     - ``mld_top_SS.spef``, ``mld_top_TT.spef``, ``mld_top_FF.spef``
+     - Flat timing with the netlist
+   * - Constraints
+     - ``mld_func.sdc``, ``mld_shift.sdc``
+     - The block's own constraints by mode, which hold the budgets above
+
+We note the following about the views.
+
+- The Liberty views describe the functional mode with ``scan_en`` held low.
+  There is no view of scan shift, so the chip times shift flat, with the
+  netlist, the parasitics and the shift constraints.
+- The Liberty arcs carry no OCV derate. The chip applies the 5% to the
+  block's arcs as to its own cells. With it, the SS view matched the netlist
+  and its parasitics within 1.2 ps at the ports that we read back.
+- Each Liberty view also gives the block's minimum ``clk`` period, which
+  covers the paths between registers. At SS it is 817.22 ps in the base and
+  872.79 ps in the strip (read back). The strip's worst path at SS runs from
+  ``lp_valid`` into the geometry unit, with +13.83 ps in the netlist, and
+  appears in the view's input arcs, not in the period.
+- The Liberty area is about the area of the cells and SRAMs, not the
+  outline. The outline is the LEF's.
+- The kit's extraction rules have one corner, so the three SPEF files hold
+  the same parasitics.
+- The constraints source the sign-off procedures in ``/opt/signoff/sdc.tcl``
+  to find the register nearest the mean clock arrival. A chip that reads
+  them needs that file.
+
+What the figures rest on
+------------------------
+
+The SRAMs have a typical view only. Every timing figure with an SRAM in its
+path therefore rests on that view, which the block's constraints derate by
+10% in place of 5% at every corner, for delays and for setup and hold alike
+(Gallegos-MLD specification, section Clock tree). These figures are
+estimates. The power and the static drop rest on the same views, with
+the specification's macro powers (3 mW for each 256x128 SRAM and 0.8 mW for
+each 32x46 SRAM) added to each instance, and they are estimates too.
+
+In run r15 the sign-off command passed both revisions whole, with setup
+slack at SS of +76.2 ps (base) and +16.0 ps (strip) and hold slack at FF of
++7.3 ps and +10.8 ps, in both modes. The project's own checks passed on both
+revisions in the same run. These were the scan flush through every chain,
+the four-state reset check, the targets check with every target met, the
+clock-tree check and, for the strip, the pin comparison. The views' own
+parasitics read 5.4 ps (base) and 2.2 ps (strip) less setup slack at SS
+(+70.78 ps and +13.83 ps, read back).
