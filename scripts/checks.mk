@@ -65,8 +65,14 @@ targets: $(OUT)/place.odb $(BUILD_ROOT)/base/scan.v scripts/check_targets.tcl
 	exit $$status
 
 # PINS OF THE TWO REVISIONS
-pins-compare: $(BUILD_ROOT)/base/pins.csv $(BUILD_ROOT)/strip/pins.csv $(BUILD_ROOT)/base/sizing.tcl
-	tclsh scripts/compare_pins.tcl $^
+# make pins-compare compares the two revisions' pin files of the floorplan as
+# they stand, and fails when one is missing; make floorplan builds them. It
+# does not bring them up to date first, since a rebuild of the strip's pin
+# file would replace the file that it is asked to judge.
+PINS_COMPARE_FILES := $(BUILD_ROOT)/base/pins.csv $(BUILD_ROOT)/strip/pins.csv $(BUILD_ROOT)/base/sizing.tcl
+
+pins-compare: scripts/compare_pins.tcl
+	tclsh scripts/compare_pins.tcl $(PINS_COMPARE_FILES)
 
 # The finished revisions' pins, from their hand-off views.
 pins-compare-final: FORCE

@@ -1,7 +1,11 @@
+# BUILT FILES
+# Each command runs make with -o on the built files that are the check's
+# prerequisites, so that make takes them as they are: the copy's scripts are
+# newer than the layout, and a copy of a project over 3 GB lacks the large
+# built files, so make would otherwise build them again and replace what was
+# planted. needs lists every built file that the check reads.
+
 # SCAN SHIFT
-# Each command runs make with -o on the built files that the check reads, so
-# that make takes them as they are. The copy's scripts are newer than the
-# layout, and make would otherwise build it again.
 [[fault]]
 name = "scan_enable_tied"
 build = "tclsh tests/faults/tie_scan_enable.tcl"
@@ -21,7 +25,7 @@ name = "macro_turned"
 build = "tclsh tests/faults/turn_macro.tcl"
 command = "CHECK_DESIGN=build/base/place.def make -o build/base/place.def check-floorplan"
 says = "so its pins do not face its channel"
-needs = ["build/base/place.def", "build/base/scan.v"]
+needs = ["build/base/place.def", "build/base/scan.v", "build/base/sizing.tcl", "build/base/pins.csv"]
 
 # TARGETS
 # The placed layout is judged, since the final one misses the skew bound.
@@ -30,7 +34,7 @@ name = "slvt_netlist"
 build = "tclsh tests/faults/slvt_netlist.tcl"
 command = "TARGETS_DB=build/base/place.odb make -o build/base/place.odb -o build/base/scan.v targets"
 says = "at most 25.0%            FAIL"
-needs = ["build/base/place.odb", "build/base/scan.v"]
+needs = ["build/base/place.odb", "build/base/scan.v", "build/base/sizing.tcl"]
 
 # CLOCK TREE SLEW
 [[fault]]

@@ -1,8 +1,10 @@
 # PINS OF THE TWO REVISIONS
-# make -o takes the base's pin and sizing files as they are. The copy's
-# scripts are newer than the layout, and make would otherwise build it again.
+# make pins-compare reads the pin files as they stand and does not rebuild
+# them, so the comparison judges the planted file. needs lists every file
+# that it reads, so that a copy of a large project holds them too.
 [[fault]]
 name = "strip_pin_moved"
 build = "tclsh tests/faults/move_strip_pin.tcl"
-command = "make -o build/base/pins.csv -o build/base/sizing.tcl pins-compare"
+command = "make pins-compare"
 says = "PINS 1 differences"
+needs = ["build/base/pins.csv", "build/strip/pins.csv", "build/base/sizing.tcl"]
