@@ -7,6 +7,9 @@ THREADS ?= 8
 # SYNTH OUT_DIR SOURCES.. writes OUT_DIR/synth.v and its reports in OUT_DIR/synth.
 SYNTH = THREADS=$(THREADS) gatesyn tools/synth.tcl
 SYNTH_INPUTS = tools/synth.tcl
+# SYNTH_CONE NETLIST SOURCE SDC maps a combinational cone alone, with the design's libraries.
+SYNTH_CONE = THREADS=$(THREADS) gatesyn tools/synth_cone.tcl
+SYNTH_CONE_INPUTS = tools/synth_cone.tcl
 
 # LAYOUT
 # PNR SCRIPT runs a layout script, which takes OpenROAD's commands.
