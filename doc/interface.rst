@@ -252,7 +252,7 @@ through ``COMMIT``.
      - ``ERRORS``
      - RW1C
      - 0
-     - 0: ``FRAMING``; 1: ``LENGTH``; 2: ``STEP``; 3: ``RECORD``
+     - 0: ``FRAMING``; 1: ``LENGTH``; 2: ``STEP``; 3: ``RECORD``; 4: ``SATURATION``
    * - 0x010
      - ``COMMIT``
      - WO
@@ -363,6 +363,23 @@ event and a clearing write meet in one core cycle, the bit stays set.
      - a line's first or last step lies outside (0, 4] columns
    * - ``RECORD``
      - a line-parameter beat or record is dropped, or a line reuses terms
+   * - ``SATURATION``
+     - a resampler output is clamped at 65535 (``r > 65535`` in the
+       specification, section Resampler)
+
+``ERRORS`` is reset by ``rst_n`` with the rest of the core. ``SATURATION``
+came with release 1.1, and in release 1.0 bit 4 reads 0.
+
+``SATURATION`` reads 1 from the core cycle in which the output beat that
+carries the clamped sample is first presented with ``m_axis_tvalid`` high,
+or earlier, so its latency to that beat is at most 0 core cycles. The bit is
+set two core cycles after the resampler rounds the sample, and the beat can
+be presented three cycles after the rounding at the earliest. With the
+output port stalled the bit can lead its beat by many cycles. A read of
+``ERRORS`` whose setup phase starts once that beat is presented always
+returns the bit set. A clamped sample in the last beat of a frame is flagged
+before ``STATUS.IDLE`` rises, because the resampler and the output packer
+count as busy until that beat has left.
 
 APB timing
 ~~~~~~~~~~

@@ -75,6 +75,12 @@ most 47 bits. The result is::
     r      = (acc + 2^(s-1)) >>> s
     out[j] = r < 0 ? 0 : min(r, 65535)
 
+An output with ``r > 65535`` is clamped at the top and sets
+``ERRORS.SATURATION``, which tells software that ``OUT_SHIFT`` is too small
+for the scene. The clamp at 0 is normal, since the kernels' negative lobes
+give it on ordinary data, and sets no bit. An output that is exactly 65535
+without the clamp sets nothing either.
+
 A kernel word in memory holds ``t0`` in bits 10:0, ``t1`` in 22:11, ``t2`` in
 34:23 and ``t3`` in 45:35.
 
