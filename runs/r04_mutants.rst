@@ -43,10 +43,10 @@ use, so no test can catch them:
   more words. With two lanes and a step of at most 4 columns, which the
   geometry unit enforces, a group spans at most three.
 
-Both arguments were checked by SBY proofs on instrumented copies of the two
-units, with a shadow of the mutant beside the real logic (abc pdr, and
-k-induction for the first). Each proof was run with a control that fails (the
-same assertion in odd cycles for the first, the step rule removed for the
-second). The instrumented copies are not kept in the repository, since they
-duplicate the RTL. The command's own proofs of these two ran out of time on
-the whole design.
+Both arguments are kept as proofs that run with ``make formal``. Each places
+the unit beside a copy that carries the mutant, made at run time by a patch
+to the RTL, and shows every output of the pair equal under the rules above,
+with a control that must fail (the same claim in odd cycles for the first,
+the step rule removed for the second). Run r16 records them, with the
+second repeated on the release 1.1 sources. The command's own proofs of
+these two ran out of time on the whole design.
