@@ -317,8 +317,9 @@ and ``build/strip/views``.
      - ``mld_top_SS.spef``, ``mld_top_TT.spef``, ``mld_top_FF.spef``
      - Flat timing with the netlist
    * - Constraints
-     - ``mld_func.sdc``, ``mld_shift.sdc``
-     - The block's own constraints by mode, which hold the budgets above
+     - ``mld_func_SS.sdc``, ``mld_shift_SS.sdc``, and the same for TT and FF
+     - The block's own constraints by mode and corner, which hold the
+       budgets above, for flat timing with the netlist and parasitics
 
 We note the following about the views.
 
@@ -331,15 +332,116 @@ We note the following about the views.
 - Each Liberty view also gives the block's minimum ``clk`` period, which
   covers the paths between registers. At SS it is 817.22 ps in the base and
   872.79 ps in the strip (read back). The strip's worst path at SS runs from
-  ``lp_valid`` into the geometry unit, with +13.83 ps in the netlist, and
-  appears in the view's input arcs, not in the period.
+  ``lp_valid`` into the geometry unit, with +11.67 ps in the netlist under
+  the views' constraints, and appears in the view's input arcs, not in the
+  period.
 - The Liberty area is about the area of the cells and SRAMs, not the
   outline. The outline is the LEF's.
 - The kit's extraction rules have one corner, so the three SPEF files hold
   the same parasitics.
-- The constraints source the sign-off procedures in ``/opt/signoff/sdc.tcl``
-  to find the register nearest the mean clock arrival. A chip that reads
-  them needs that file.
+
+Constraints
+-----------
+
+The committed constraints find the origin of the port budgets with a
+procedure of the sign-off command, which returns the clock pin of the
+register nearest the mean clock arrival. The views do not carry that
+procedure. ``make views`` therefore reads each mode's constraints on the
+finished layout, once for each corner in a session of its own and after that
+corner's parasitics, as sign-off does. It then writes them with the pin that
+the procedure returned, given as ``-reference_pin`` on every port delay. The
+files contain no ``source`` line and no call to the procedure, so any SDC
+timer can read them.
+
+We write the pin and not a clock latency. The timer then takes the pin's
+late arrival for setup and its early one for hold, as the block's own timing
+does, where one latency figure would serve only one of them, and the budgets
+follow the chip's own parasitics and clock drivers. The register nearest the
+mean differs between corners, so each corner has its own file (the SS file
+timed at FF moved the base's port slacks by up to 6.5 ps). Both modes use
+the same pins at a corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - ``clk`` reference pin
+     - ``pclk`` reference pin
+   * - Base
+     - SS
+     - ``u_resample.line_head[43]$_DFFE_PP_/CLK``
+     - ``u_apb.prdata[10]$_SDFFE_PP0P_/CLK``
+   * - Base
+     - TT
+     - ``u_azimuth.u_line_bank[5].write_word[68]$_DFF_P_/CLK``
+     - ``u_apb.prdata[1]$_SDFFE_PP0P_/CLK``
+   * - Base
+     - FF
+     - ``u_resample.u_lane[0].u_unit.byte_product[3][3][12]$_DFF_P_/CLK``
+     - ``u_apb.req_wdata[8]$_DFFE_PP_/CLK``
+   * - Strip
+     - SS
+     - ``u_geometry.accel[12]$_DFFE_PP_/CLK``
+     - ``u_apb.req_wdata[29]$_DFFE_PP_/CLK``
+   * - Strip
+     - TT
+     - ``u_azimuth.u_line_bank[5].write_word[79]$_DFF_P_/CLK``
+     - ``u_apb.req$_SDFFE_PP0P_/CLK``
+   * - Strip
+     - FF
+     - ``u_geometry.record_dp[36]$_DFFE_PP_/CLK``
+     - ``u_apb.prdata[17]$_SDFFE_PP0P_/CLK``
+
+The pins are those that the layout tool finds on the views' own
+extraction. Sign-off on its own extraction, and OpenSTA on the views, pick
+other registers near the mean. At the four ports that we compared in
+OpenSTA on the base at SS, the files gave ``clk`` slacks 2.3 to 2.6 ps from
+those of OpenSTA's own pick, and the same ``pclk`` slacks. A chip that uses
+the Liberty view has no such pin inside the model, so the read-back drops
+the reference pins at its top and the budgets count from the clock edge.
+
+``make views-readback`` checks the files at SS in both modes. One session
+times the finished layout on its own extraction under the committed
+constraints. A second times the netlist with the SS SPEF under the views'
+file, without the sign-off procedures. It refuses a file with a ``source``
+line or the procedure's name, and fails if the procedure is defined after
+reading. The setup and hold slacks of every timed port (inputs and outputs
+of both clocks, and the reset pins' bound) must then agree within 0.01 ps.
+Both sides time the same cells on the same extraction from the same pins,
+so only the rounding of the figures to 0.001 ps is left.
+
+We wrote the constraints from the layouts of run r15 and read them back
+with the views of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Mode
+     - Port slacks compared
+     - Largest difference
+   * - Base
+     - func
+     - 2,764
+     - 0.001 ps
+   * - Base
+     - shift
+     - 2,764
+     - 0.001 ps
+   * - Strip
+     - func
+     - 2,764
+     - 0.001 ps
+   * - Strip
+     - shift
+     - 2,764
+     - 0.002 ps
+
+The FF files of both revisions agreed within 0.001 ps when read back the
+same way by hand. The TT files were not read back. With the ``clk``
+reference of the base's func file moved to ``u_slc_in.data[0]``, 2,602 port
+slacks differed, by up to 19.68 ps, and the target failed.
 
 What the figures rest on
 ------------------------
@@ -359,4 +461,7 @@ revisions in the same run. These were the scan flush through every chain,
 the four-state reset check, the targets check with every target met, the
 clock-tree check and, for the strip, the pin comparison. The views' own
 parasitics read 5.4 ps (base) and 2.2 ps (strip) less setup slack at SS
-(+70.78 ps and +13.83 ps, read back).
+(+70.78 ps and +13.83 ps, read back). Under the views' constraints the
+strip's netlist reads +11.67 ps, since its worst path starts at a port and
+the read-back of run r15 found the reference pin before it had read the
+parasitics.

@@ -1,16 +1,29 @@
 source flow/settings.tcl
 source scripts/write_pins.tcl
 
-# Arguments come from the environment: the step, its corner and a scratch folder.
+# Arguments come from the environment: the step, its corner and mode, the
+# views and a scratch folder.
 set step $::env(READBACK_STEP)
-if {$step ni {macro pins netlist}} {
-  error "READBACK_STEP must be macro, pins or netlist, not $step"
+if {$step ni {macro pins netlist layout budgets}} {
+  error "READBACK_STEP must be macro, pins, netlist, layout or budgets, not $step"
 }
 if {$step ne "pins"} {
   set readback_corner $::env(READBACK_CORNER)
 }
+if {$step in {layout budgets}} {
+  set readback_mode $::env(READBACK_MODE)
+  if {$readback_mode ni {func shift}} {
+    error "READBACK_MODE must be func or shift, not $readback_mode"
+  }
+}
 set readback_dir $::env(READBACK_DIR)
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set build_dir $::env(LAYOUT_DIR)
+}
 set view_dir $build_dir/views
+if {[info exists ::env(READBACK_VIEW_DIR)] && $::env(READBACK_VIEW_DIR) ne ""} {
+  set view_dir $::env(READBACK_VIEW_DIR)
+}
 file mkdir $readback_dir
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -35,6 +48,13 @@ proc read_kit_liberty {corner} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       read_liberty [lindex [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
     }
+  }
+}
+
+proc read_kit_libraries {corner} {
+  read_kit_liberty $corner
+  foreach macro $::macro_masters {
+    read_liberty $::platform_dir/lib/NLDM/$macro.lib
   }
 }
 
@@ -140,6 +160,30 @@ proc worst_slack {side} {
   return $worst
 }
 
+# PORT SLACKS
+# The worst setup and hold slack at every port that is timed, as rows of
+# port, side, clock and slack in ps. The clock is the one of the port's own
+# budget, and "none" for the reset pins' bound.
+proc port_slacks {} {
+  set rows {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set input [expr {[get_property $port direction] eq "input"}]
+    foreach side {max min} {
+      if {$input} {
+        set path [find_timing_paths -from $port -path_delay $side]
+      } else {
+        set path [find_timing_paths -to $port -path_delay $side]
+      }
+      if {$path eq ""} continue
+      set clock [get_property $path [expr {$input ? "startpoint_clock" : "endpoint_clock"}]]
+      set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+      lappend rows [list $name $side $clock [format %.3f [get_property $path slack]]]
+    }
+  }
+  return $rows
+}
+
 # PIN FILE AGAINST THE FINAL DEF
 if {$step eq "pins"} {
   require [list $tech_lef $pin_file $build_dir/final.def]
@@ -182,11 +226,9 @@ if {$step eq "pins"} {
 # Timed as the layout's stage reports do it, with propagated clocks and the
 # port budgets counted from the register nearest the mean arrival.
 if {$step eq "netlist"} {
-  require [list $view_dir/$design.v $view_dir/mld_func.sdc $view_dir/${design}_$readback_corner.spef]
-  read_kit_liberty $readback_corner
-  foreach macro $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-  }
+  set view_sdc $view_dir/mld_func_$readback_corner.sdc
+  require [list $view_dir/$design.v $view_sdc $view_dir/${design}_$readback_corner.spef]
+  read_kit_libraries $readback_corner
   read_verilog $view_dir/$design.v
   if {![link_design -no_black_boxes $design]} {
     error "$design.v does not link from the kit's views"
@@ -195,8 +237,7 @@ if {$step eq "netlist"} {
   set macros [get_cells -filter {ref_name =~ fakeram*}]
   figure netlist "[llength $cells] instances, [llength $macros] of them SRAMs, linked with no empty cell"
 
-  set ::clock_tree_built 1
-  read_sdc $view_dir/mld_func.sdc
+  read_sdc $view_sdc
   set_propagated_clock [all_clocks]
   read_spef $view_dir/${design}_$readback_corner.spef
 
@@ -227,8 +268,146 @@ if {$step eq "netlist"} {
   exit 0
 }
 
+# LAYOUT'S OWN PORT TIMING
+# The finished layout on its own extraction at the corner, under the
+# committed constraints of the mode, read after the parasitics as sign-off
+# reads them. Its port slacks are the reference for the budgets step.
+if {$step eq "layout"} {
+  set reference $readback_dir/layout_${readback_mode}_$readback_corner.slacks
+  file delete $reference
+  set layout_db $build_dir/final.odb
+  set layout_sdc [dict get [dict create func $func_sdc shift constraints/mld_shift.sdc] $readback_mode]
+  require [list $layout_db $layout_sdc]
+  read_db $layout_db
+  read_kit_libraries $readback_corner
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $readback_dir/layout_${readback_mode}_$readback_corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  set ::clock_tree_built 1
+  read_sdc $layout_sdc
+  set_propagated_clock [all_clocks]
+
+  set rows [port_slacks]
+  set out [open $reference w]
+  foreach row $rows {
+    puts $out [join $row]
+  }
+  close $out
+  figure reference "[file tail $layout_db] under $layout_sdc at $readback_corner, [llength $rows] port slacks"
+  puts "READBACK layout complete"
+  exit 0
+}
+
+# BUDGETS WITHOUT THE SIGN-OFF PROCEDURES
+# The views' constraints of the mode, in a session that never sources the
+# sign-off procedures, on the netlist and its SPEF, against the layout's own
+# port slacks. Where the views are right, both sides time the same cells on
+# the same extraction from the same reference pins. They then differ only in
+# the timer's last digits and the rounding of the figures to 0.001 ps, which
+# the tolerance covers. A reference moved to another register moves the
+# slacks by the difference of the two arrivals, picoseconds at hold.
+set slack_tolerance 0.01                     ;# ps
+if {$step eq "budgets"} {
+  set view_sdc $view_dir/mld_${readback_mode}_$readback_corner.sdc
+  set reference $readback_dir/layout_${readback_mode}_$readback_corner.slacks
+  require [list $view_dir/$design.v $view_sdc $view_dir/${design}_$readback_corner.spef $reference]
+
+  set in [open $view_sdc]
+  set text [read $in]
+  close $in
+  foreach {pattern what} {{(?n)^\s*source\s} "a source line" at_mean_arrival at_mean_arrival \
+                            mean_clock_arrival mean_clock_arrival /opt/signoff /opt/signoff} {
+    if {[regexp $pattern $text]} {
+      error "[file tail $view_sdc] holds $what, so it does not stand alone"
+    }
+  }
+
+  read_kit_libraries $readback_corner
+  read_verilog $view_dir/$design.v
+  if {![link_design -no_black_boxes $design]} {
+    error "$design.v does not link from the kit's views"
+  }
+  read_sdc $view_sdc
+  set procedures [concat [info commands at_mean_arrival] [info commands mean_clock_arrival] \
+                    [namespace children :: ::clock_arrival]]
+  if {[llength $procedures]} {
+    error "the session has the sign-off procedures $procedures"
+  }
+  set_propagated_clock [all_clocks]
+  read_spef $view_dir/${design}_$readback_corner.spef
+  set references {}
+  foreach {- clock pin} [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
+    lappend references "$clock $pin"
+  }
+  figure sdc "[file tail $view_sdc] read with no sign-off procedure, reference pins [join [lsort -unique $references] {, }]"
+
+  # Slacks by clock and direction
+  set expected [dict create]
+  set in [open $reference]
+  foreach line [split [string trim [read $in]] \n] {
+    lassign $line name side clock slack
+    dict set expected "$name $side" [list $clock $slack]
+  }
+  close $in
+  set rows [port_slacks]
+  set largest 0.0
+  set failed 0
+  set groups [dict create]
+  foreach row $rows {
+    lassign $row name side clock slack
+    set direction [expr {[get_property [get_ports $name] direction] eq "input" ? "inputs" : "outputs"}]
+    dict lappend groups "$clock $direction" $side $slack
+    if {![dict exists $expected "$name $side"]} {
+      if {[incr failed] <= 10} {
+        puts "DIFF $name: $side slack $slack ps on $clock, untimed on the layout"
+      }
+      continue
+    }
+    lassign [dict get $expected "$name $side"] layout_clock layout_slack
+    dict unset expected "$name $side"
+    set difference [expr {abs($slack - $layout_slack)}]
+    set largest [expr {max($largest, $difference)}]
+    if {$difference > $slack_tolerance || $clock ne $layout_clock} {
+      if {[incr failed] <= 10} {
+        puts [format "DIFF %s: %s slack %+.3f ps on %s, layout %+.3f ps on %s" $name $side $slack $clock \
+                $layout_slack $layout_clock]
+      }
+    }
+  }
+  foreach key [dict keys $expected] {
+    if {[incr failed] <= 10} {
+      puts "DIFF [lindex $key 0]: [lindex $key 1] slack on the layout, untimed in the read back"
+    }
+  }
+
+  foreach group [lsort [dict keys $groups]] {
+    set parts {}
+    foreach {side label} {max setup min hold} {
+      set slacks [lmap {row_side slack} [dict get $groups $group] {
+        if {$row_side ne $side} continue
+        set slack
+      }]
+      if {[llength $slacks]} {
+        lappend parts [format "%d %s from %+.2f ps" [llength $slacks] $label [tcl::mathfunc::min {*}$slacks]]
+      }
+    }
+    figure ports "$group, [join $parts {, }]"
+  }
+  figure budgets [format "%s at %s, %d port slacks, %d apart from the layout's own, largest difference %.3f ps,\
+                          tolerance %.2f ps" $readback_mode $readback_corner [llength $rows] $failed $largest \
+                    $slack_tolerance]
+  if {$failed} {
+    error "$failed port slacks differ from the layout's own timing under the committed constraints"
+  }
+  puts "READBACK budgets complete"
+  exit 0
+}
+
 # BLOCK AS A MACRO
-require [list $tech_lef $pin_file $view_dir/$design.lef $view_dir/${design}_$readback_corner.lib $view_dir/mld_func.sdc]
+set view_sdc $view_dir/mld_func_$readback_corner.sdc
+require [list $tech_lef $pin_file $view_dir/$design.lef $view_dir/${design}_$readback_corner.lib $view_sdc]
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -392,7 +571,17 @@ if {$on_track != $signal_pins} {
 }
 
 # CLOCK INSERTION OF THE MODEL
-read_sdc $view_dir/mld_func.sdc
+# The reference pins of the block's constraints lie inside the block, which
+# the model hides, so the top reads a copy without them. Its budgets then
+# count from the clock edge, as the block's constraints do before the tree.
+set in [open $view_sdc]
+set text [read $in]
+close $in
+set top_sdc $readback_dir/top_func_$readback_corner.sdc
+set out [open $top_sdc w]
+puts -nonewline $out [regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $text ""]
+close $out
+read_sdc $top_sdc
 set insertion {}
 foreach clock {clk pclk} {
   sta::with_output_to_variable text {report_clock_latency -include_internal_latency -clock $clock}
