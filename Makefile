@@ -1,13 +1,19 @@
 include tools/tools.mk
 
 # SETTINGS
+# RELEASE=1.0 signs off the layouts of release 1.0, and the default signs
+# off release 1.1, which adds the saturation flag to them by ECO.
 VARIANT ?= base
+RELEASE ?= 1.1
 BUILD_ROOT ?= build
 OUT := $(BUILD_ROOT)/$(VARIANT)
 export FLOW_VARIANT := $(VARIANT)
 export BUILD_ROOT
 
-SIGNOFF_CONFIG := $(if $(filter strip,$(VARIANT)),signoff/mld_strip.toml,signoff/mld.toml)
+CONFIG_1.0 := $(if $(filter strip,$(VARIANT)),signoff/mld_strip.toml,signoff/mld.toml)
+CONFIG_1.1 := $(if $(filter strip,$(VARIANT)),signoff/mld_strip_eco.toml,signoff/mld_eco.toml)
+SIGNOFF_CONFIG := $(CONFIG_$(RELEASE))
+$(if $(SIGNOFF_CONFIG),,$(error RELEASE must be 1.0 or 1.1, not $(RELEASE)))
 SIGNOFF_ARGS ?=
 SIGNOFF := env -u MLD_SCAN_ENABLE_FREE signoff
 SIGNOFF_CORES ?= 4
@@ -20,6 +26,12 @@ MODELS := $(wildcard models/*.sv)
 SDC := constraints/mld_func.sdc constraints/mld_shift.sdc
 $(if $(RTL),,$(error design.json lists no RTL files))
 
+# Release 1.1's RTL is release 1.0's with the patches in eco/, in a copy.
+ECO_ROOT := $(BUILD_ROOT)/eco
+ECO_SRC := $(ECO_ROOT)/src
+ECO_RTL := $(RTL:%=$(ECO_SRC)/%)
+RELEASE_RTL := $(if $(filter 1.0,$(RELEASE)),$(RTL),$(ECO_RTL))
+
 .DELETE_ON_ERROR:
 .PHONY: all synth eq eq-place early bench formal sim check-floorplan ci signoff clean FORCE
 
@@ -27,7 +39,11 @@ all: synth
 
 # STAMPS
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
-# stage is redone when the content of an input changes, not when its date does.
+# stage is redone when the content of an input changes, not when its date does. Synthesis and
+# the layout stages up to finishing are keyed so. The ECO rewrites the finished layout in
+# place, so it and what reads its output (GDS, views, the saturation ECO and the checks of
+# the finished layout) are keyed to dates, and a copy of the project whose scripts are newer
+# than its layout runs them again unless make is given -o on their outputs.
 define stamp
 	@mkdir -p $(@D)
 	@{ md5sum $(1) && echo "$(2)"; } > $@.new
@@ -79,24 +95,75 @@ check-floorplan: $(OUT)/place.def
 EARLY_INPUT := $(if $(wildcard flow/flow.mk),$(OUT)/place.def,$(OUT)/synth.v)
 
 early: $(EARLY_INPUT)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT) \
+	$(SIGNOFF) run $(CONFIG_1.0) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT) \
 	  --out $(BUILD_ROOT)/signoff/early-$(VARIANT)
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run $(CONFIG_1.0) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) \
 	  --only $(CI_CHECKS) --out $(BUILD_ROOT)/signoff/bench-$(VARIANT)
 
 # FORMAL
 # The slot proof runs twice, by property-directed reachability and by k-induction.
 FORMAL_TASKS := pdr induction
+FORMAL_ROOT := $(BUILD_ROOT)/formal
 
-formal: $(FORMAL_TASKS:%=$(BUILD_ROOT)/formal/%.pass)
+# The two survivors of the mutants check each have a proof that no output of
+# their unit changes, a control that must fail and a cover that the mutated
+# register does differ. The mutated unit is the RTL with a patch from formal/,
+# applied to a copy in the unit's stage folder, and the resampler's runs are
+# repeated on the sources of release 1.1.
+MUTANT_FILES := formal/azimuth_mutant_check.sv formal/azimuth_fetched_word.sby \
+  formal/resample_mutant_check.sv formal/resample_addr_low.sby
+MUTANT_BASE := fetched_word.pass fetched_word_differs.pass fetched_word_odd.fail \
+  addr_low.pass addr_low_differs.pass addr_low_free.fail
+MUTANT_ECO := addr_low_eco.pass addr_low_eco_differs.pass addr_low_eco_free.fail
+MUTANT_RUNS := $(MUTANT_BASE) $(MUTANT_ECO)
 
-$(BUILD_ROOT)/formal/%.pass: formal/azimuth_slots.sby formal/azimuth_slots_check.sv $(RTL) $(MODELS)
+formal: $(FORMAL_TASKS:%=$(FORMAL_ROOT)/%.pass) $(MUTANT_RUNS:%=$(FORMAL_ROOT)/%)
+
+$(FORMAL_TASKS:%=$(FORMAL_ROOT)/%.pass): $(FORMAL_ROOT)/%.pass: formal/azimuth_slots.sby formal/azimuth_slots_check.sv $(RTL) $(MODELS)
 	@mkdir -p $(@D)
-	cd formal && sby -f -d $(abspath $(BUILD_ROOT))/formal/$* azimuth_slots.sby $* > $(abspath $(BUILD_ROOT))/formal/$*.log 2>&1 \
-	  || { tail -20 $(abspath $(BUILD_ROOT))/formal/$*.log; exit 1; }
-	grep -q 'DONE (PASS, rc=0)' $(BUILD_ROOT)/formal/$*.log
+	cd formal && sby -f -d $(abspath $(FORMAL_ROOT))/$* azimuth_slots.sby $* > $(abspath $(FORMAL_ROOT))/$*.log 2>&1 \
+	  || { tail -20 $(abspath $(FORMAL_ROOT))/$*.log; exit 1; }
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_ROOT)/$*.log
+	touch $@
+
+# Mutant stages
+$(FORMAL_ROOT)/mutants/stage.done: $(MUTANT_FILES) formal/azimuth_fetched_word.patch formal/resample_addr_low.patch \
+  $(RTL) $(MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(RTL) $(MODELS) $(MUTANT_FILES) $(@D)/
+	cd $(@D) && patch -s -F0 -o mld_azimuth_mutant.sv mld_azimuth.sv $(abspath formal/azimuth_fetched_word.patch)
+	cd $(@D) && patch -s -F0 -o mld_resample_mutant.sv mld_resample.sv $(abspath formal/resample_addr_low.patch)
+	touch $@
+
+$(FORMAL_ROOT)/mutants_eco/stage.done: $(MUTANT_FILES) formal/resample_addr_low.patch $(ECO_SRC)/design.json
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(RTL:%=$(ECO_SRC)/%) $(MODELS:%=$(ECO_SRC)/%) $(MUTANT_FILES) $(@D)/
+	cd $(@D) && patch -s -F0 -o mld_resample_mutant.sv mld_resample.sv $(abspath formal/resample_addr_low.patch)
+	touch $@
+
+# Mutant runs
+# Each run is an sby task of the same name, run in its stage folder.
+$(MUTANT_BASE:%=$(FORMAL_ROOT)/%): $(FORMAL_ROOT)/mutants/stage.done
+$(MUTANT_ECO:%=$(FORMAL_ROOT)/%): $(FORMAL_ROOT)/mutants_eco/stage.done
+$(FORMAL_ROOT)/fetched_word%: MUTANT_SBY := azimuth_fetched_word.sby
+$(FORMAL_ROOT)/addr_low%: MUTANT_SBY := resample_addr_low.sby
+
+$(filter %.pass,$(MUTANT_RUNS:%=$(FORMAL_ROOT)/%)): $(FORMAL_ROOT)/%.pass:
+	cd $(<D) && sby -f -d $(abspath $(FORMAL_ROOT))/$* $(MUTANT_SBY) $* > $(abspath $(FORMAL_ROOT))/$*.log 2>&1 \
+	  || { tail -20 $(abspath $(FORMAL_ROOT))/$*.log; exit 1; }
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_ROOT)/$*.log
+	touch $@
+
+# A control is good only when sby reports a counterexample (exit code 2), so a
+# pass, an error or a time-out stops make.
+$(filter %.fail,$(MUTANT_RUNS:%=$(FORMAL_ROOT)/%)): $(FORMAL_ROOT)/%.fail:
+	cd $(<D) && sby -f -d $(abspath $(FORMAL_ROOT))/$* $(MUTANT_SBY) $* > $(abspath $(FORMAL_ROOT))/$*.log 2>&1; \
+	  test $$? -eq 2 || { tail -20 $(abspath $(FORMAL_ROOT))/$*.log; exit 1; }
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_ROOT)/$*.log
 	touch $@
 
 # SIMULATION
@@ -118,7 +185,7 @@ doc/images/final_%.png: $(BUILD_ROOT)/%/final.png
 	convert $< -colors 64 $@
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench formal xcheck synth eq place eq-place early check-floorplan scan-flush targets
+CI_STEPS := bench bench-eco formal xcheck synth eq place eq-place early check-floorplan scan-flush targets
 
 ci:
 	@passed=0; failed=0; \
@@ -133,33 +200,80 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# make signoff [VARIANT=strip] builds every stage of the revision, from
-# synthesis to the GDS and the hand-off views, runs the sign-off command whole
-# and then the project's own checks on the finished layout: the scan flush on
-# the scan-inserted and the final netlist, the four-state reset check, the
-# targets, the clock-tree check and, for the strip, the pin comparison of the
-# two finished revisions. Every check runs, and the target fails unless the
-# command says SIGNOFF PASS and every own check passes. SIGNOFF_ARGS=--record
-# has the command write its figures to runs/signoff.csv.
-SIGNOFF_LOG = $(BUILD_ROOT)/checks/signoff-$(VARIANT).log
-SIGNOFF_OWN := scan-flush@$(BUILD_ROOT)/base/scan.v scan-flush@$(OUT)/final.v xcheck targets check-clock-tree
+# make signoff [VARIANT=strip] [RELEASE=1.0] builds every stage of the
+# revision, from synthesis to the GDS and the hand-off views, with the
+# saturation ECO for release 1.1, runs the sign-off command whole and then
+# the project's own checks on the finished layout: the scan flush on the
+# scan-inserted and the final netlist, the four-state reset check on the
+# release's RTL, the targets, the clock-tree check and, for the strip, the
+# pin comparison of the two finished revisions. Every check runs, and the
+# target fails unless the command says SIGNOFF PASS and every own check
+# passes. SIGNOFF_ARGS=--record has the command write its figures to
+# runs/signoff.csv.
+SIGNOFF_LOG = $(BUILD_ROOT)/checks/signoff-$(RELEASE)-$(VARIANT).log
+SIGNOFF_OWN := scan-flush@NETLIST=$(BUILD_ROOT)/base/scan.v scan-flush@NETLIST=$(LAYOUT_DIR)/final.v xcheck \
+  targets@TARGETS_DB=$(LAYOUT_DIR)/final.odb check-clock-tree
 ifeq ($(VARIANT),strip)
 SIGNOFF_OWN += pins-compare-final
 endif
 
-signoff: $(OUT)/eco.done $(OUT)/final.gds $(OUT)/views.done
+SIGNOFF_INPUTS_1.1 := $(ECO_SRC)/design.json $(ECO_ROOT)/synth.v
+
+signoff: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/views.done $(SIGNOFF_INPUTS_$(RELEASE))
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); \
 	tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || failed="sign-off"; \
 	for check in $(SIGNOFF_OWN); do \
-	  target=$${check%%@*}; netlist=$${check#*@}; \
-	  if [ "$$netlist" != "$$check" ]; then args="NETLIST=$$netlist"; else args=""; fi; \
-	  if $(MAKE) --no-print-directory $$target $$args; then echo "PASS $$check"; \
+	  target=$${check%%@*}; setting=$${check#*@}; \
+	  if [ "$$setting" = "$$check" ]; then setting=""; fi; \
+	  if $(MAKE) --no-print-directory $$target $$setting; then echo "PASS $$check"; \
 	  else echo "FAIL $$check"; failed="$$failed $$check"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff $(VARIANT): failed:$$failed"; exit 1; fi; \
-	echo "make signoff $(VARIANT): the command and every own check passed"
+	if [ -n "$$failed" ]; then echo "make signoff $(RELEASE) $(VARIANT): failed:$$failed"; exit 1; fi; \
+	echo "make signoff $(RELEASE) $(VARIANT): the command and every own check passed"
+
+# RELEASE 1.1
+# The saturation flag comes as an ECO on the released layouts, so the RTL
+# and scripts of release 1.0 stay as they are. Its RTL and testbench changes
+# are patches in eco/, applied to a copy of the sources, and the sign-off
+# configuration of each changed revision reads that copy.
+ECO_PATCHES := eco/saturation_rtl.patch $(wildcard eco/saturation_bench.patch)
+
+.PHONY: eco-sources bench-eco eq-eco
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/patch_sources.py design.json $(RTL) $(BENCH) $(MODELS)
+	python3 scripts/patch_sources.py --out $(ECO_SRC) --patch $(ECO_PATCHES)
+
+eco-sources: $(ECO_SRC)/design.json
+
+bench-eco: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(CONFIG_1.1) -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(BUILD_ROOT)/signoff/bench-eco-$(VARIANT)
+
+# The patched RTL is synthesized whole too, with the same script: sign-off
+# compares each changed layout with that netlist, and its register names
+# are the ones that the ECO gives its new flops.
+$(ECO_RTL): $(ECO_SRC)/design.json
+
+$(ECO_ROOT)/synth.inputs: $(ECO_SRC)/design.json FORCE
+	$(call stamp,$(ECO_RTL) constraints/mld_func.sdc $(SYNTH_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO_ROOT)/synth.v: $(ECO_ROOT)/synth.inputs
+	rm -rf $(ECO_ROOT)/synth
+	$(SYNTH) $(ECO_ROOT) $(ECO_RTL) > $(ECO_ROOT)/synth.log 2>&1 || { tail -20 $(ECO_ROOT)/synth.log; exit 1; }
+	@cat $(ECO_ROOT)/synth/vt.txt
+
+$(ECO_ROOT)/eq.pass: $(ECO_ROOT)/synth.v $(EQUIV_INPUTS)
+	$(EQUIV) $(ECO_ROOT)/eq $(ECO_ROOT)/synth.v $(ECO_ROOT)/synth/stages $(ECO_ROOT)/synth/libraries.txt $(ECO_RTL)
+	touch $@
+
+# make eq-eco [VARIANT=strip] proves the changed layout's netlist equal to
+# the patched RTL, with the patched synthesis's stages as hints.
+$(ECO_ROOT)/%/eq.pass: $(ECO_ROOT)/%/eco.done $(ECO_ROOT)/synth.v $(EQUIV_INPUTS)
+	$(EQUIV) $(ECO_ROOT)/$*/eq $(ECO_ROOT)/$*/final.v $(ECO_ROOT)/synth/stages $(ECO_ROOT)/synth/libraries.txt $(ECO_RTL)
+	touch $@
+
+eq-eco: $(ECO_ROOT)/$(VARIANT)/eq.pass
 
 clean:
 	rm -rf $(OUT)

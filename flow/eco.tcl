@@ -13,6 +13,9 @@ set mode_sdc [dict create func $func_sdc shift constraints/mld_shift.sdc]
 if {![dict exists $mode_sdc $mode]} {
   error "ECO_MODE must be one of [dict keys $mode_sdc], not $mode"
 }
+if {[info exists ::env(ECO_DIR)]} {
+  set build_dir $::env(ECO_DIR)
+}
 read_db $build_dir/final.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -22,35 +25,47 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# RELEASED CELLS
+# An ECO on a released layout names the cells that it must keep as they
+# are. Those cells and every net between them are left alone, so repair
+# works only on the paths through the change, adding cells and resizing
+# its own.
+if {[info exists ::env(ECO_KEEP)]} {
+  set in [open $::env(ECO_KEEP)]
+  set kept_cells [dict create]
+  foreach name [split [string trim [read $in]] \n] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "released cell $name is missing from the layout"
+    }
+    $inst setDoNotTouch 1
+    dict set kept_cells $name 1
+  }
+  close $in
+  set kept_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set released 1
+    foreach iterm [$net getITerms] {
+      if {![dict exists $kept_cells [[$iterm getInst] getName]]} {
+        set released 0
+        break
+      }
+    }
+    if {$released} {
+      $net setDoNotTouch 1
+      incr kept_nets
+    }
+  }
+  puts "ECO $mode keeps [dict size $kept_cells] released cells and $kept_nets nets between them as they are"
+}
+
 # PARASITICS
-# Sign-off's own extraction, one file a corner, serves while the layout is
-# the one that sign-off read. Otherwise the layout is extracted here.
-set signoff_dir [file dirname $::env(ECO_PARASITICS)]
-set signoff_def [file join $signoff_dir layout final.def]
-set current 0
-if {[file readable $signoff_def] && [file size $signoff_def] == [file size $build_dir/final.def]} {
-  set current [expr {![catch {exec cmp -s $signoff_def $build_dir/final.def}]}]
-}
-set signoff_spefs {}
-foreach timing_corner $timing_corners {
-  set spef [file join $::env(ECO_PARASITICS) $timing_corner.spef]
-  if {$current && [file readable $spef]} {
-    lappend signoff_spefs $timing_corner $spef
-  }
-}
-# With sign-off's parasitics the repair aims at zero. Our own extraction
-# reads a few ps apart from sign-off's, so hold keeps a small margin then.
-if {[llength $signoff_spefs] == 2 * [llength $timing_corners]} {
-  foreach {timing_corner spef} $signoff_spefs {
-    read_spef -corner $timing_corner $spef
-  }
-  set hold_margin 0
-  puts "ECO $mode parasitics from $::env(ECO_PARASITICS)"
-} else {
-  routed_parasitics eco_${mode}_before
-  set hold_margin 5
-  puts "ECO $mode parasitics from its own extraction"
-}
+# The layout is extracted here, in every build, so that the repair does not
+# depend on what ran before. Our own extraction reads a few ps apart from
+# sign-off's, so hold keeps a small margin.
+routed_parasitics eco_${mode}_before
+set hold_margin 5
 stage_report eco_${mode}_before
 
 # SNAPSHOT

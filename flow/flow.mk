@@ -19,6 +19,11 @@ $(BUILD_ROOT)/base/final.v $(BUILD_ROOT)/base/sizing.tcl $(BUILD_ROOT)/base/pins
 	$(MAKE) --no-print-directory VARIANT=base eco
 endif
 
+# The finished layout of the release: release 1.0 ends with the ECO below,
+# and release 1.1 adds the saturation flag to it.
+release_dir = $(if $(filter 1.0,$(RELEASE)),$(BUILD_ROOT)/$(1),$(BUILD_ROOT)/eco/$(1))
+LAYOUT_DIR = $(call release_dir,$(VARIANT))
+
 .PHONY: floorplan place picture
 
 # FLOORPLAN
@@ -64,8 +69,7 @@ picture: $(OUT)/place.png
 # change restarts at the stage that changed. These stages leave scan_en free
 # in the functional constraints, so that shift paths get hold repair too,
 # and take the options that only the present layout tool has from tools/.
-ECO_PARASITICS ?= $(BUILD_ROOT)/signoff/mld-$(VARIANT)/parasitics
-LAYOUT_ENV := MLD_SCAN_ENABLE_FREE=1 LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL) ECO_PARASITICS=$(ECO_PARASITICS)
+LAYOUT_ENV := MLD_SCAN_ENABLE_FREE=1 LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL)
 STAGE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/reports.tcl flow/fill.tcl $(LAYOUT_TOOL_TCL)
 layout_setting = $(shell printf 'source flow/settings.tcl\nputs [set $(1)]\n' | FLOW_VARIANT=$(VARIANT) tclsh)
 
@@ -108,10 +112,11 @@ $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/finish.inputs
 finish: $(OUT)/final.def
 
 # ECO
-# The ECO repairs what is left on the finished layout, with sign-off's own
-# parasitics where a sign-off run has left them, and writes final.* again.
-# It runs again whenever the finished layout is newer than its last run,
-# and what follows it reads final.* only after it.
+# The ECO repairs what is left on the finished layout, on its own
+# extraction, and writes final.* again. It rewrites its own input, so it
+# is keyed to dates rather than to content: it runs again whenever the
+# finished layout or a script is newer than its last run, and what follows
+# it (GDS, views, the clock-tree check) is keyed to its date too.
 $(OUT)/eco.done: $(OUT)/final.odb flow/eco.tcl flow/ports.tcl constraints/mld_shift.sdc $(STAGE_COMMON)
 	$(call run_stage,eco_func,flow/eco.tcl,ECO_MODE=func)
 	$(call run_stage,eco_shift,flow/eco.tcl,ECO_MODE=shift)
@@ -151,40 +156,93 @@ $(OUT)/final.png: $(OUT)/final.gds scripts/gds_picture.py
 CLOCK_CHECK_MODES := func shift
 CLOCK_CHECK_TIMER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-check-clock-tree: $(OUT)/eco.done scripts/check_clock_tree.tcl
-	@mkdir -p $(OUT)/checks
+check-clock-tree: $(LAYOUT_DIR)/eco.done scripts/check_clock_tree.tcl
+	@mkdir -p $(LAYOUT_DIR)/checks
 	@failed=0; \
 	for mode in $(CLOCK_CHECK_MODES); do \
-	  CHECK_DEF=$(OUT)/final.def CHECK_MODE=$$mode CHECK_REPORT=$(OUT)/checks/clock_tree_$$mode.rpt \
-	    $(CLOCK_CHECK_TIMER) scripts/check_clock_tree.tcl > $(OUT)/checks/clock_tree_$$mode.log 2>&1 || failed=1; \
-	  grep -q '^PASS' $(OUT)/checks/clock_tree_$$mode.rpt 2>/dev/null || failed=1; \
-	  cat $(OUT)/checks/clock_tree_$$mode.rpt 2>/dev/null || tail -20 $(OUT)/checks/clock_tree_$$mode.log; \
+	  CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_MODE=$$mode CHECK_REPORT=$(LAYOUT_DIR)/checks/clock_tree_$$mode.rpt \
+	    $(CLOCK_CHECK_TIMER) scripts/check_clock_tree.tcl > $(LAYOUT_DIR)/checks/clock_tree_$$mode.log 2>&1 || failed=1; \
+	  grep -q '^PASS' $(LAYOUT_DIR)/checks/clock_tree_$$mode.rpt 2>/dev/null || failed=1; \
+	  cat $(LAYOUT_DIR)/checks/clock_tree_$$mode.rpt 2>/dev/null || tail -20 $(LAYOUT_DIR)/checks/clock_tree_$$mode.log; \
 	done; \
 	exit $$failed
 
 # HAND-OFF VIEWS
 # The finished revision as an integrator takes it: GDS, LEF abstract, pin
-# file, netlist and constraints, and parasitics and a timing view at each
-# corner, each corner in a session of its own. The views take the functional
-# constraints with scan_en held, as a user of the block sees it.
+# file and netlist, and parasitics, a timing view and the constraints of
+# each mode at each corner, each corner in a session of its own. The timing
+# views take the functional constraints with scan_en held, as a user of the
+# block sees it. The constraints carry the reference pins that sign-off's
+# procedure finds at that corner, so they are read without it.
 VIEW_CORNERS := SS TT FF
-VIEW_DIR = $(OUT)/views
+VIEW_MODES := func shift
+VIEW_DIR = $(LAYOUT_DIR)/views
 
-$(OUT)/views.done: $(OUT)/eco.done $(OUT)/final.gds flow/views.tcl scripts/write_pins.tcl $(LAYOUT_COMMON) constraints/mld_shift.sdc
+$(LAYOUT_DIR)/views.done: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.gds flow/views.tcl scripts/write_pins.tcl $(LAYOUT_COMMON) constraints/mld_shift.sdc
 	@mkdir -p $(VIEW_DIR)
-	VIEW_DIR=$(VIEW_DIR) VIEW_KIND=abstract $(PNR) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
+	LAYOUT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_KIND=abstract $(PNR) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
 	@grep -E '^VIEWS' $(VIEW_DIR)/abstract.log
 	@for corner in $(VIEW_CORNERS); do \
-	  echo "VIEW_DIR=$(VIEW_DIR) VIEW_KIND=timing VIEW_CORNER=$$corner $(PNR) flow/views.tcl"; \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_KIND=timing VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_DIR)/timing_$$corner.log 2>&1 \
+	  echo "LAYOUT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_KIND=timing VIEW_CORNER=$$corner $(PNR) flow/views.tcl"; \
+	  LAYOUT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_KIND=timing VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_DIR)/timing_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/timing_$$corner.log; exit 1; }; \
 	  grep -E '^VIEWS' $(VIEW_DIR)/timing_$$corner.log; \
 	done
-	cp $(OUT)/final.gds $(VIEW_DIR)/$(DESIGN_NAME).gds
+	rm -f $(VIEW_DIR)/*.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    log=$(VIEW_DIR)/constraints_$${mode}_$$corner.log; \
+	    echo "LAYOUT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_KIND=constraints VIEW_CORNER=$$corner VIEW_MODE=$$mode $(PNR) flow/views.tcl"; \
+	    LAYOUT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_KIND=constraints VIEW_CORNER=$$corner VIEW_MODE=$$mode $(PNR) flow/views.tcl > $$log 2>&1 \
+	      || { tail -20 $$log; exit 1; }; \
+	    grep -E '^VIEWS' $$log; \
+	  done; \
+	done
+	cp $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_NAME).gds
 	touch $@
 
-views: $(OUT)/views.done
+views: $(LAYOUT_DIR)/views.done
 
 # ALL STAGES
 layout: $(OUT)/eco.done $(OUT)/final.gds $(OUT)/final.png
+
+# SATURATION ECO
+# Release 1.1 adds the saturation flag to each revision's released layout.
+# The cone is synthesized alone, then added to the finished layout without
+# moving a released cell, and the repair rounds of the ECO above run on the
+# result in both modes. Like that ECO, these stages are keyed to dates.
+ECO_OUT = $(BUILD_ROOT)/eco/$(VARIANT)
+ECO_CONE := $(BUILD_ROOT)/eco/saturation_cone.v
+
+define run_eco_stage
+	@echo "$(3) $(LAYOUT_ENV) $(PNR) $(2) > $(ECO_OUT)/$(1).log"
+	@start=$$(date +%s); \
+	  $(3) $(LAYOUT_ENV) $(PNR) $(2) > $(ECO_OUT)/$(1).log 2>&1 || { tail -20 $(ECO_OUT)/$(1).log; exit 1; }; \
+	  echo "STAGE $(1) took $$(($$(date +%s) - start)) s" >> $(ECO_OUT)/$(1).log
+	@grep -E '^(STAGE|ECO)' $(ECO_OUT)/$(1).log
+endef
+
+.PHONY: eco-saturation
+
+$(ECO_CONE): eco/saturation_cone.sv constraints/eco_saturation_cone.sdc $(SYNTH_CONE_INPUTS)
+	@mkdir -p $(@D)
+	$(SYNTH_CONE) $@ eco/saturation_cone.sv constraints/eco_saturation_cone.sdc > $(@D)/saturation_cone.log 2>&1 \
+	  || { tail -20 $(@D)/saturation_cone.log; exit 1; }
+	@grep -cE '_ASAP7_75t_' $@ | sed 's/^/CONE cells /'
+
+$(ECO_OUT)/eco.done: $(OUT)/eco.done $(ECO_CONE) flow/eco_saturation.tcl flow/eco.tcl flow/ports.tcl \
+  constraints/mld_shift.sdc $(STAGE_COMMON)
+	@mkdir -p $(ECO_OUT)
+	$(call run_eco_stage,eco_saturation,flow/eco_saturation.tcl)
+	$(call run_eco_stage,eco_func,flow/eco.tcl,ECO_MODE=func ECO_DIR=$(ECO_OUT) ECO_KEEP=$(ECO_OUT)/released_cells.txt)
+	$(call run_eco_stage,eco_shift,flow/eco.tcl,ECO_MODE=shift ECO_DIR=$(ECO_OUT) ECO_KEEP=$(ECO_OUT)/released_cells.txt)
+	touch $@
+
+eco-saturation: $(ECO_OUT)/eco.done
+
+$(ECO_OUT)/final.gds: $(ECO_OUT)/eco.done scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py --def $(ECO_OUT)/final.def --out $@ --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box $(GDS_MACROS) > $(ECO_OUT)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
+	@grep -E '^GDS' $(ECO_OUT)/gds.log

@@ -6,7 +6,7 @@ BENCH_SIM ?= tools/sim_bench.sh
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard models/fakeram_*.sv)
 
-.PHONY: scan-flush xcheck targets pins-compare pins-compare-final views-readback
+.PHONY: scan-flush xcheck targets pins-compare pins-compare-final pins-compare-views views-readback
 
 # SCAN SHIFT
 # make scan-flush [NETLIST=file] shifts zeros, ones and a random pattern
@@ -40,10 +40,10 @@ scan-flush: $(NETLIST) scripts/scan_chains.tcl tb/scan/tb_scan_flush.sv
 # and one short frame. No control output may be unknown after the resets.
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 
-xcheck: tb/xcheck/tb_xcheck.sv
+xcheck: $(RELEASE_RTL) tb/xcheck/tb_xcheck.sv
 	@mkdir -p $(XCHECK_DIR)
 	@status=0; \
-	$(BENCH_SIM) tb_xcheck $(MODELS) $(RTL) tb/xcheck/tb_xcheck.sv > $(XCHECK_DIR)/xcheck.log 2>&1 || status=$$?; \
+	$(BENCH_SIM) tb_xcheck $(MODELS) $(RELEASE_RTL) tb/xcheck/tb_xcheck.sv > $(XCHECK_DIR)/xcheck.log 2>&1 || status=$$?; \
 	if grep -q 'XCHECK' $(XCHECK_DIR)/xcheck.log; then \
 	  grep -E '^(ERROR|XCHECK|[0-9]+ output beats)' $(XCHECK_DIR)/xcheck.log; \
 	else tail -20 $(XCHECK_DIR)/xcheck.log; fi; \
@@ -74,36 +74,52 @@ PINS_COMPARE_FILES := $(BUILD_ROOT)/base/pins.csv $(BUILD_ROOT)/strip/pins.csv $
 pins-compare: scripts/compare_pins.tcl
 	tclsh scripts/compare_pins.tcl $(PINS_COMPARE_FILES)
 
-# The finished revisions' pins, from their hand-off views.
+# The finished revisions' pins, from their hand-off views: make
+# pins-compare-final builds both revisions' views first, and make
+# pins-compare-views compares the views' pin files as they stand.
 pins-compare-final: FORCE
 	$(MAKE) --no-print-directory VARIANT=base views
 	$(MAKE) --no-print-directory VARIANT=strip views
-	tclsh scripts/compare_pins.tcl $(BUILD_ROOT)/base/views/mld_top.pins.csv $(BUILD_ROOT)/strip/views/mld_top.pins.csv \
-	  $(BUILD_ROOT)/base/sizing.tcl
+	$(MAKE) --no-print-directory pins-compare-views
+
+pins-compare-views: scripts/compare_pins.tcl
+	tclsh scripts/compare_pins.tcl $(call release_dir,base)/views/mld_top.pins.csv \
+	  $(call release_dir,strip)/views/mld_top.pins.csv $(BUILD_ROOT)/base/sizing.tcl
 
 # HAND-OFF VIEWS READ BACK
 # make views-readback [VARIANT=strip] reads the finished revision's views as
 # a chip integrator does, each read in a session of its own. The LEF abstract
 # is placed as a macro at a small top and timed with each corner's Liberty,
 # the pin file is compared with the final DEF, and the netlist is timed with
-# its slow-corner SPEF. The views are read as they stand, not rebuilt.
-READBACK_DIR = $(BUILD_ROOT)/readback/$(VARIANT)
+# its slow-corner SPEF. For each mode, the layout is then timed under the
+# committed constraints, and the netlist with the SPEF under the views'
+# constraints in a session without the sign-off procedures, and their port
+# slacks are compared. The views are read as they stand, not rebuilt, from
+# VIEW_DIR.
+READBACK_DIR = $(BUILD_ROOT)/readback/$(RELEASE)/$(VARIANT)
 READBACK_CORNERS := SS TT FF
 READBACK_SPEF_CORNER := SS
-READBACK_SESSIONS = $(READBACK_CORNERS:%=macro@%) pins netlist@$(READBACK_SPEF_CORNER)
+READBACK_MODES := func shift
+READBACK_SESSIONS = $(READBACK_CORNERS:%=macro@%) pins netlist@$(READBACK_SPEF_CORNER) \
+  $(foreach mode,$(READBACK_MODES),layout.$(mode)@$(READBACK_SPEF_CORNER) budgets.$(mode)@$(READBACK_SPEF_CORNER))
 READBACK_FIGURES_macro := lef pinfile liberty placed supplies access tracks insertion period ideal output input
 READBACK_FIGURES_pins := def pinfile
 READBACK_FIGURES_netlist := netlist spef slack output input
+READBACK_FIGURES_layout := reference
+READBACK_FIGURES_budgets := sdc ports budgets
 
 views-readback: scripts/readback_views.tcl scripts/write_pins.tcl
 	@mkdir -p $(READBACK_DIR)
 	@failed=0; \
 	for session in $(READBACK_SESSIONS); do \
-	  step=$${session%@*}; corner=$${session#$$step}; corner=$${corner#@}; log=$(READBACK_DIR)/$$step$${corner:+_$$corner}.log; \
+	  step=$${session%@*}; corner=$${session#$$step}; corner=$${corner#@}; \
+	  mode=$${step#*.}; [ "$$mode" = "$$step" ] && mode=; step=$${step%%.*}; \
+	  log=$(READBACK_DIR)/$$step$${mode:+_$$mode}$${corner:+_$$corner}.log; \
 	  case $$step in macro) figures="$(READBACK_FIGURES_macro)";; pins) figures="$(READBACK_FIGURES_pins)";; \
+	    layout) figures="$(READBACK_FIGURES_layout)";; budgets) figures="$(READBACK_FIGURES_budgets)";; \
 	    *) figures="$(READBACK_FIGURES_netlist)";; esac; \
-	  if ! READBACK_STEP=$$step READBACK_CORNER=$$corner READBACK_DIR=$(READBACK_DIR) \
-	    $(PNR) scripts/readback_views.tcl > $$log 2>&1; then \
+	  if ! LAYOUT_DIR=$(LAYOUT_DIR) READBACK_STEP=$$step READBACK_CORNER=$$corner READBACK_MODE=$$mode READBACK_DIR=$(READBACK_DIR) \
+	    READBACK_VIEW_DIR=$(VIEW_DIR) $(PNR) scripts/readback_views.tcl > $$log 2>&1; then \
 	    grep -E '^(READBACK|DIFF)' $$log; tail -3 $$log; echo "FAIL $$session, see $$log"; failed=1; continue; \
 	  fi; \
 	  grep -E '^(READBACK|DIFF)' $$log; \

@@ -1,18 +1,10 @@
-# The parts of the sign-off configuration that both revisions share: the
-# design's description, files, modes, macros, crossings and listed
-# structures. Each revision's configuration includes it with the locked
-# limits.
-design = "design.json"
+# The parts of the sign-off configuration that every revision shares:
+# modes, macros, crossings and listed structures. Each revision's
+# configuration includes it with the locked limits, and names its own
+# sources and files.
 
 # In scan shift both clocks come from the tester in phase, and the SDC times them together.
 related_clocks = [["clk", "pclk"]]
-
-[files]
-# Both revisions come from the one synthesized netlist, which the base
-# builds: the strip re-fits the base's final netlist.
-synth = "build/base/synth.v"
-def = "build/$variant/final.def"
-gds = "build/$variant/final.gds"
 
 # MODES
 [[mode]]

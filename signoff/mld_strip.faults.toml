@@ -5,6 +5,6 @@
 [[fault]]
 name = "strip_pin_moved"
 build = "tclsh tests/faults/move_strip_pin.tcl"
-command = "make pins-compare"
+command = "make pins-compare RELEASE=1.0"
 says = "PINS 1 differences"
 needs = ["build/base/pins.csv", "build/strip/pins.csv", "build/base/sizing.tcl"]

@@ -2,9 +2,17 @@
 # and the re-fit's own judgement against the base's finished layout.
 include = ["signoff/mld.limits.toml", "signoff/mld.common.toml", "signoff/mld_strip.faults.toml"]
 name = "mld-$variant"
+design = "design.json"
 
 [vars]
 variant = "strip"
+
+[files]
+# Both revisions come from the one synthesized netlist, which the base
+# builds: the strip re-fits the base's final netlist.
+synth = "build/base/synth.v"
+def = "build/$variant/final.def"
+gds = "build/$variant/final.gds"
 
 # RE-FIT
 # The strip places the base's final netlist, without its buffers, on a

@@ -1,4 +1,4 @@
-set layout build/base/final.def
+set layout [expr {$argc > 0 ? [lindex $argv 0] : "build/base/final.def"}]
 set edge_clearance 1.0                       ;# um
 
 set in [open $layout]

@@ -1,4 +1,4 @@
-set pin_file build/strip/pins.csv
+set pin_file [expr {$argc > 0 ? [lindex $argv 0] : "build/strip/pins.csv"}]
 set shift 0.5
 
 set in [open $pin_file]

@@ -1,4 +1,4 @@
-set netlist build/base/scan.v
+set netlist [expr {$argc > 0 ? [lindex $argv 0] : "build/base/scan.v"}]
 set share 0.30
 
 set in [open $netlist]

@@ -1,10 +1,11 @@
-set netlist build/base/scan.v
+set netlist [expr {$argc > 0 ? [lindex $argv 0] : "build/base/scan.v"}]
 
 set in [open $netlist]
 set text [read $in]
 close $in
 
-set enables [regexp -all -indices -inline {\.SE\(scan_en\)} $text]
+# A finished netlist drives the enables from buffers of scan_en.
+set enables [regexp -all -indices -inline {\.SE\([^)]+\)} $text]
 if {[llength $enables] == 0} {
   error "no scan enable in $netlist"
 }
