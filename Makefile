@@ -180,7 +180,11 @@ sim:
 doc/images/place_base.png: $(BUILD_ROOT)/base/place.png
 	convert $< -resize 800x -colors 64 $@
 
-# The signal metals of each finished revision, drawn from its GDS.
+# The signal metals of each finished revision, drawn from its GDS: release
+# 1.0's, and release 1.1's (final_eco_base.png).
+doc/images/final_eco_%.png: $(BUILD_ROOT)/eco/%/final.png
+	convert $< -colors 64 $@
+
 doc/images/final_%.png: $(BUILD_ROOT)/%/final.png
 	convert $< -colors 64 $@
 

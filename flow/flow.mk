@@ -23,6 +23,7 @@ endif
 # and release 1.1 adds the saturation flag to it.
 release_dir = $(if $(filter 1.0,$(RELEASE)),$(BUILD_ROOT)/$(1),$(BUILD_ROOT)/eco/$(1))
 LAYOUT_DIR = $(call release_dir,$(VARIANT))
+ECO_OUT = $(BUILD_ROOT)/eco/$(VARIANT)
 
 .PHONY: floorplan place picture
 
@@ -145,10 +146,10 @@ gds: $(OUT)/final.gds
 
 # FINAL PICTURE
 # A small picture of the signal metals in the final GDS.
-$(OUT)/final.png: $(OUT)/final.gds scripts/gds_picture.py
+$(OUT)/final.png $(ECO_OUT)/final.png: %/final.png: %/final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@ \
-	  > $(OUT)/final_picture.log 2>&1 || { tail -20 $(OUT)/final_picture.log; exit 1; }
-	@grep -E '^PICTURE' $(OUT)/final_picture.log
+	  > $*/final_picture.log 2>&1 || { tail -20 $*/final_picture.log; exit 1; }
+	@grep -E '^PICTURE' $*/final_picture.log
 
 # CLOCK TREE CHECK
 # Slew at every pin of both trees, and insertion and skew, at every corner
@@ -212,7 +213,6 @@ layout: $(OUT)/eco.done $(OUT)/final.gds $(OUT)/final.png
 # The cone is synthesized alone, then added to the finished layout without
 # moving a released cell, and the repair rounds of the ECO above run on the
 # result in both modes. Like that ECO, these stages are keyed to dates.
-ECO_OUT = $(BUILD_ROOT)/eco/$(VARIANT)
 ECO_CONE := $(BUILD_ROOT)/eco/saturation_cone.v
 
 define run_eco_stage
