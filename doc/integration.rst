@@ -10,6 +10,17 @@ netlist (run record Run r14: the strip re-fit), so the two differ only in
 cell sizes and buffers. In run r15 the sign-off ``frozen`` check of the
 strip found no change of logic or pin order against the base.
 
+Release 1.1 adds ``ERRORS.SATURATION`` (bit 4, Gallegos-MLD interface,
+section Errors) to both revisions as an ECO on their release 1.0 layouts
+(run record Run r18: the saturation flag as an ECO). The outline, the pins
+and their order, the ports, the supplies and the place of every 1.0 cell
+are unchanged. The block gains 291 cells, two of them flops on existing
+clock leaves and scan chains, so the scan chains grow by one flop at most
+(1,357 to 1,359 flops). An integrator who took release 1.0 replaces the
+netlist, SPEF, timing views, constraints and GDS with those of release 1.1,
+and can keep the 1.0 floorplan of the block. A read of ``ERRORS`` in release
+1.0 returns bit 4 at 0.
+
 The figures below are from run r15, a ``make signoff`` of both revisions
 from clean checkouts of commit 0417aaf. A figure marked as read back was
 measured with ``make views-readback`` on the hand-off views that run r15

@@ -289,10 +289,14 @@ met and every own check passing, under ``make signoff`` (30 checks each) and
 ``signoff run --release``. Their final DEFs equal this record's byte for
 byte.
 
-Not checked here
-----------------
+Notes
+-----
 
-* The collision of an event with a clearing write in one core cycle is
-  swept across one-cycle steps at the ports, and one of two adjacent steps
-  holds it, but the bench can't tell which (interface note, section Errors,
-  and the patched bench's saturation test).
+* The patched bench runs the sustained workload at ``OUT_SHIFT`` 15. At
+  14, the setting of release 1.0's bench, 1 of its 7,168 results clamps at
+  the top (the largest is 68,500), which release 1.1 flags. Its size, data
+  and rates are unchanged.
+* Not checked: which of two adjacent steps of the bench's one-cycle sweep
+  holds the collision of an event with a clearing write in one core cycle.
+  One of them does, but the ports don't show which (interface note,
+  section Errors, and the patched bench's saturation test).

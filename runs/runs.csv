@@ -27,3 +27,9 @@ r14,strip,place,60cdb84,+14.1,0.0,,,,8161,58.6,re-fit of the base's final netlis
 r14,strip,signoff,60cdb84,,,,,,,,first whole run of the re-fit on its unbalanced tree: SIGNOFF PASS with 29 checks
 r15,base,signoff,60cdb84,+76.2,0.0,+7.3,0,0,8848,49.9,make signoff from a clean checkout of 0417aaf: SIGNOFF PASS 28 checks and every own check; clk skew 27.2 ps at SS; IR 1.93%; 97.7 mW
 r15,strip,signoff,60cdb84,+16.0,0.0,+10.8,0,0,8908,54.9,make signoff from a clean checkout of 0417aaf: SIGNOFF PASS 29 checks with frozen logic and pin order; clk skew 28.1 ps at SS; IR 1.91%
+r17,base,signoff,60cdb84,+76.2,0.0,+7.3,0,0,8848,49.9,release 1.0.1: make signoff in one clean checkout of 831cb1f: SIGNOFF PASS 29 checks and every own check; release run SIGNOFF PASS 30
+r17,strip,signoff,60cdb84,+16.0,0.0,+10.8,0,0,8908,54.9,release 1.0.1: make signoff VARIANT=strip in the same checkout after the base: SIGNOFF PASS 30 checks with the planted pin fault caught
+r18,base,eco,60cdb84+eco,+10.6,0.0,+9.5,0,0,8876,49.9,saturation ECO on the released layout: 291 cells added and none moved; the flow's own extraction after the func round; hold at FF
+r18,strip,eco,60cdb84+eco,+7.0,0.0,+10.9,0,0,8937,54.9,saturation ECO on the released layout: 291 cells added and none moved; the flow's own extraction after the func round; hold at FF
+r19,base,signoff,60cdb84+eco,+33.5,0.0,+7.3,0,0,8876,49.9,release 1.1: make signoff in one clean checkout of 7fdbcf8: SIGNOFF PASS 30 checks with frozen and the ECO goals and every own check; release run SIGNOFF PASS 31
+r19,strip,signoff,60cdb84+eco,+15.9,0.0,+10.8,0,0,8937,54.9,release 1.1: make signoff VARIANT=strip in the same checkout: SIGNOFF PASS 30 checks with frozen and the ECO goals and every own check

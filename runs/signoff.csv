@@ -16,6 +16,23 @@ mld-base,setup_slack_ns,0.076176
 mld-base,synth_cells,46112
 mld-base,timed_endpoints,47764
 mld-base,wire_length_um,592445
+mld-base-eco,bench_cycles,11454
+mld-base-eco,bench_in_samples_per_cycle,4
+mld-base-eco,bench_out_samples_per_lane_cycle,1.0022
+mld-base-eco,bench_slow_output_in_samples_per_cycle,2.6366
+mld-base-eco,cell_area_um2,8876.35
+mld-base-eco,core_area_um2,32118.2
+mld-base-eco,die_area_um2,32517.4
+mld-base-eco,excepted_endpoints,762
+mld-base-eco,exceptions,10
+mld-base-eco,hold_slack_ns,0.007322
+mld-base-eco,max_delays_ns,0.888
+mld-base-eco,period_ns,0.888
+mld-base-eco,power_mw,97.7217
+mld-base-eco,setup_slack_ns,0.033462
+mld-base-eco,synth_cells,46390
+mld-base-eco,timed_endpoints,47772
+mld-base-eco,wire_length_um,596452
 mld-strip,bench_cycles,11454
 mld-strip,bench_in_samples_per_cycle,4
 mld-strip,bench_out_samples_per_lane_cycle,1.0022
@@ -33,3 +50,20 @@ mld-strip,setup_slack_ns,0.015992
 mld-strip,synth_cells,46112
 mld-strip,timed_endpoints,47764
 mld-strip,wire_length_um,613090
+mld-strip-eco,bench_cycles,11454
+mld-strip-eco,bench_in_samples_per_cycle,4
+mld-strip-eco,bench_out_samples_per_lane_cycle,1.0022
+mld-strip-eco,bench_slow_output_in_samples_per_cycle,2.6366
+mld-strip-eco,cell_area_um2,8936.65
+mld-strip-eco,core_area_um2,30708.5
+mld-strip-eco,die_area_um2,31100.9
+mld-strip-eco,excepted_endpoints,762
+mld-strip-eco,exceptions,10
+mld-strip-eco,hold_slack_ns,0.010761
+mld-strip-eco,max_delays_ns,0.888
+mld-strip-eco,period_ns,0.888
+mld-strip-eco,power_mw,97.7529
+mld-strip-eco,setup_slack_ns,0.015933
+mld-strip-eco,synth_cells,46390
+mld-strip-eco,timed_endpoints,47772
+mld-strip-eco,wire_length_um,617622
