@@ -35,7 +35,9 @@ set_reset_inputs {rst_n presetn}
 
 # DESIGN
 read_rtl -top mld_top {*}$sources
-read_sdc -read_dir /opt/signoff constraints/mld_func.sdc
+# The functional constraints of the grade, from SYNTH_SDC; the 1.125 GHz grade's by default.
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/mld_func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Port budgets count from the mean clock arrival at the registers. A zero latency makes synthesis
 # count them so too; without one it credits inputs and charges outputs with the depth of the tree.
