@@ -2,18 +2,34 @@ include tools/tools.mk
 
 # SETTINGS
 # RELEASE=1.0 signs off the layouts of release 1.0, and the default signs
-# off release 1.1, which adds the saturation flag to them by ECO.
+# off release 1.1, which adds the saturation flag to them by ECO. RELEASE=1.2
+# is the 1.25 GHz grade: release 1.1's sources laid out afresh at 800 ps in
+# release 1.1's outlines and on its pins, in a build folder of its own.
 VARIANT ?= base
 RELEASE ?= 1.1
 BUILD_ROOT ?= build
-OUT := $(BUILD_ROOT)/$(VARIANT)
 export FLOW_VARIANT := $(VARIANT)
 export BUILD_ROOT
 
 CONFIG_1.0 := $(if $(filter strip,$(VARIANT)),signoff/mld_strip.toml,signoff/mld.toml)
 CONFIG_1.1 := $(if $(filter strip,$(VARIANT)),signoff/mld_strip_eco.toml,signoff/mld_eco.toml)
+CONFIG_1.2 := $(if $(filter strip,$(VARIANT)),signoff/mld_1250_strip.toml,signoff/mld_1250.toml)
 SIGNOFF_CONFIG := $(CONFIG_$(RELEASE))
-$(if $(SIGNOFF_CONFIG),,$(error RELEASE must be 1.0 or 1.1, not $(RELEASE)))
+$(if $(SIGNOFF_CONFIG),,$(error RELEASE must be 1.0, 1.1 or 1.2, not $(RELEASE)))
+
+# The grade's layouts, its sources and its constraints. The layout scripts
+# take the grade from MLD_GRADE.
+ifeq ($(RELEASE),1.2)
+export MLD_GRADE := 1250
+LAYOUT_ROOT := $(BUILD_ROOT)/g1250
+FUNC_SDC := constraints/mld_1250_func.sdc
+SHIFT_SDC := constraints/mld_1250_shift.sdc
+else
+LAYOUT_ROOT := $(BUILD_ROOT)
+FUNC_SDC := constraints/mld_func.sdc
+SHIFT_SDC := constraints/mld_shift.sdc
+endif
+OUT := $(LAYOUT_ROOT)/$(VARIANT)
 SIGNOFF_ARGS ?=
 SIGNOFF := env -u MLD_SCAN_ENABLE_FREE signoff
 SIGNOFF_CORES ?= 4
@@ -23,14 +39,37 @@ design = $(shell python3 -c 'import json; d = json.load(open("design.json")); pr
 RTL := $(call design,d["files"])
 BENCH := $(call design,d["bench"]["files"])
 MODELS := $(wildcard models/*.sv)
-SDC := constraints/mld_func.sdc constraints/mld_shift.sdc
 $(if $(RTL),,$(error design.json lists no RTL files))
 
 # Release 1.1's RTL is release 1.0's with the patches in eco/, in a copy.
 ECO_ROOT := $(BUILD_ROOT)/eco
 ECO_SRC := $(ECO_ROOT)/src
 ECO_RTL := $(RTL:%=$(ECO_SRC)/%)
-RELEASE_RTL := $(if $(filter 1.0,$(RELEASE)),$(RTL),$(ECO_RTL))
+
+# The grade's sources are release 1.1's, patched the same way, with any
+# change of its own in GRADE_PATCHES on top.
+GRADE_SRC := $(BUILD_ROOT)/g1250/src
+GRADE_RTL := $(RTL:%=$(GRADE_SRC)/%)
+GRADE_PATCHES :=
+
+# Release 1.1's outline, macro row and pins are inputs of the grade, kept in
+# flow/release_1.1 as copies of the files that release 1.1's build writes:
+# the base's sizing and each revision's hand-off pin file. make
+# release-1.1-inputs writes them from a build of release 1.1, and make
+# release-1.1-inputs-check compares them with that build.
+GRADE_FIXED_INPUTS := flow/release_1.1/sizing.tcl flow/release_1.1/pins_base.csv flow/release_1.1/pins_strip.csv
+RELEASE_1.1_FILES := $(BUILD_ROOT)/base/sizing.tcl $(BUILD_ROOT)/eco/base/views/mld_top.pins.csv \
+  $(BUILD_ROOT)/eco/strip/views/mld_top.pins.csv
+# Release 1.1's finished base layout, which the grade base's frozen table reads.
+RELEASE_1.1_BASE := $(BUILD_ROOT)/eco/base/final.def
+
+RELEASE_RTL_1.0 := $(RTL)
+RELEASE_RTL_1.1 := $(ECO_RTL)
+RELEASE_RTL_1.2 := $(GRADE_RTL)
+RELEASE_RTL := $(RELEASE_RTL_$(RELEASE))
+# Synthesis reads the RTL of release 1.0 for releases 1.0 and 1.1, whose
+# layouts are release 1.0's, and the grade's own for the grade.
+SYNTH_RTL := $(if $(filter 1.2,$(RELEASE)),$(GRADE_RTL),$(RTL))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth eq eq-place early bench formal sim check-floorplan ci signoff clean FORCE
@@ -51,12 +90,12 @@ define stamp
 endef
 
 # SYNTHESIS
-$(OUT)/synth.inputs: FORCE
-	$(call stamp,$(RTL) constraints/mld_func.sdc $(SYNTH_INPUTS),$(TOOL_VERSIONS))
+$(OUT)/synth.inputs: $(SYNTH_RTL) FORCE
+	$(call stamp,$(SYNTH_RTL) $(FUNC_SDC) $(SYNTH_INPUTS),$(TOOL_VERSIONS))
 
 $(OUT)/synth.v: $(OUT)/synth.inputs
 	rm -rf $(OUT)/synth
-	$(SYNTH) $(OUT) $(RTL) > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
+	SYNTH_SDC=$(FUNC_SDC) $(SYNTH) $(OUT) $(SYNTH_RTL) > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
 	@grep -E 'FLOW-040' $(OUT)/synth.log
 	@cat $(OUT)/synth/vt.txt
 
@@ -65,19 +104,19 @@ synth: $(OUT)/synth.v
 # EQUIVALENCE
 # eq proves the synthesized netlist, eq-place the netlist that the flow leaves after global placement.
 $(OUT)/eq.inputs: $(OUT)/synth.v FORCE
-	$(call stamp,$(RTL) $(OUT)/synth.v $(EQUIV_INPUTS),$(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH_RTL) $(OUT)/synth.v $(EQUIV_INPUTS),$(TOOL_VERSIONS))
 
 $(OUT)/eq.pass: $(OUT)/eq.inputs
-	$(EQUIV) $(OUT)/eq $(OUT)/synth.v $(OUT)/synth/stages $(OUT)/synth/libraries.txt $(RTL)
+	$(EQUIV) $(OUT)/eq $(OUT)/synth.v $(OUT)/synth/stages $(OUT)/synth/libraries.txt $(SYNTH_RTL)
 	touch $@
 
 eq: $(OUT)/eq.pass
 
 $(OUT)/eq-place.inputs: $(OUT)/place.v $(OUT)/synth.v FORCE
-	$(call stamp,$(RTL) $(OUT)/place.v $(EQUIV_INPUTS),$(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH_RTL) $(OUT)/place.v $(EQUIV_INPUTS),$(TOOL_VERSIONS))
 
 $(OUT)/eq-place.pass: $(OUT)/eq-place.inputs
-	$(EQUIV) $(OUT)/eq-place $(OUT)/place.v $(OUT)/synth/stages $(OUT)/synth/libraries.txt $(RTL)
+	$(EQUIV) $(OUT)/eq-place $(OUT)/place.v $(OUT)/synth/stages $(OUT)/synth/libraries.txt $(SYNTH_RTL)
 	touch $@
 
 eq-place: $(OUT)/eq-place.pass
@@ -91,12 +130,15 @@ check-floorplan: $(OUT)/place.def
 	$(PNR) scripts/check_floorplan.tcl
 
 # SIGN-OFF CHECKS
-# early judges the constraints on the placed layout once the flow exists, else on the netlist.
+# early judges the constraints on the placed layout once the flow exists, else on the netlist,
+# under release 1.0's configuration for releases 1.0 and 1.1, whose placed layouts are release
+# 1.0's, and under the grade's own for the grade.
 EARLY_INPUT := $(if $(wildcard flow/flow.mk),$(OUT)/place.def,$(OUT)/synth.v)
+EARLY_CONFIG := $(if $(filter 1.2,$(RELEASE)),$(CONFIG_1.2),$(CONFIG_1.0))
 
-early: $(EARLY_INPUT)
-	$(SIGNOFF) run $(CONFIG_1.0) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT) \
-	  --out $(BUILD_ROOT)/signoff/early-$(VARIANT)
+early: $(EARLY_INPUT) $(if $(filter 1.2,$(RELEASE)),$(GRADE_SRC)/design.json)
+	$(SIGNOFF) run $(EARLY_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT) \
+	  --out $(BUILD_ROOT)/signoff/early-$(RELEASE)-$(VARIANT)
 
 bench:
 	$(SIGNOFF) run $(CONFIG_1.0) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) \
@@ -188,13 +230,29 @@ doc/images/final_eco_%.png: $(BUILD_ROOT)/eco/%/final.png
 doc/images/final_%.png: $(BUILD_ROOT)/%/final.png
 	convert $< -colors 64 $@
 
+# The floorplan of the grade's finished base, drawn from its DEF: the macro
+# row, the cell area and the routes on M5 to M7. The DEF comes from a run
+# with RELEASE=1.2, and this rule never rebuilds it.
+$(BUILD_ROOT)/g1250/base/floorplan.png: $(BUILD_ROOT)/g1250/base/final.def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $< --lef $(GDS_LEFS) --out $@ \
+	  > $(@D)/floorplan_picture.log 2>&1 || { tail -20 $(@D)/floorplan_picture.log; exit 1; }
+	@grep -E '^PICTURE' $(@D)/floorplan_picture.log
+
+doc/images/floorplan_1250_base.png: $(BUILD_ROOT)/g1250/base/floorplan.png
+	convert $< -resize 800x -colors 64 $@
+
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench bench-eco formal xcheck synth eq place eq-place early check-floorplan scan-flush targets
+# A step named target@VAR=value runs with that setting: the grade's steps
+# run with RELEASE=1.2.
+CI_STEPS := bench bench-eco formal xcheck synth eq place eq-place early check-floorplan scan-flush targets \
+  $(addsuffix @RELEASE=1.2,synth place eq-place early check-floorplan scan-flush targets)
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  target=$${step%%@*}; setting=$${step#*@}; \
+	  if [ "$$setting" = "$$step" ]; then setting=""; fi; \
+	  if $(MAKE) --no-print-directory $$target $$setting; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$step"; \
@@ -215,13 +273,18 @@ ci:
 # passes. SIGNOFF_ARGS=--record has the command write its figures to
 # runs/signoff.csv.
 SIGNOFF_LOG = $(BUILD_ROOT)/checks/signoff-$(RELEASE)-$(VARIANT).log
-SIGNOFF_OWN := scan-flush@NETLIST=$(BUILD_ROOT)/base/scan.v scan-flush@NETLIST=$(LAYOUT_DIR)/final.v xcheck \
+SIGNOFF_OWN := scan-flush@NETLIST=$(LAYOUT_ROOT)/base/scan.v scan-flush@NETLIST=$(LAYOUT_DIR)/final.v xcheck \
   targets@TARGETS_DB=$(LAYOUT_DIR)/final.odb check-clock-tree
 ifeq ($(VARIANT),strip)
 SIGNOFF_OWN += pins-compare-final
 endif
+# The grade's pins equal release 1.1's in both revisions.
+ifeq ($(RELEASE),1.2)
+SIGNOFF_OWN += pins-release
+endif
 
 SIGNOFF_INPUTS_1.1 := $(ECO_SRC)/design.json $(ECO_ROOT)/synth.v
+SIGNOFF_INPUTS_1.2 := $(GRADE_SRC)/design.json $(if $(filter base,$(VARIANT)),$(RELEASE_1.1_BASE))
 
 signoff: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/views.done $(SIGNOFF_INPUTS_$(RELEASE))
 	@mkdir -p $(dir $(SIGNOFF_LOG))
@@ -248,6 +311,61 @@ ECO_PATCHES := eco/saturation_rtl.patch $(wildcard eco/saturation_bench.patch)
 
 $(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/patch_sources.py design.json $(RTL) $(BENCH) $(MODELS)
 	python3 scripts/patch_sources.py --out $(ECO_SRC) --patch $(ECO_PATCHES)
+
+# 1.25 GHZ GRADE
+# The grade's sources: release 1.1's, with the grade's own patches on top.
+# The bench keeps the clock of the design description, and the sign-off
+# configuration runs the workload for power at 800 ps.
+$(GRADE_SRC)/design.json: $(ECO_PATCHES) $(GRADE_PATCHES) scripts/patch_sources.py design.json $(RTL) $(BENCH) $(MODELS)
+	python3 scripts/patch_sources.py --out $(GRADE_SRC) --patch $(ECO_PATCHES) $(GRADE_PATCHES)
+
+# make bench-800 RELEASE=1.2 runs every test of the bench on the grade's RTL
+# with the core clock at 800 ps, in the simulator, one run a test.
+BENCH_800_DIR := $(BUILD_ROOT)/g1250/bench-800
+BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(GRADE_SRC)/design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-800
+
+bench-800: $(GRADE_SRC)/design.json
+	@mkdir -p $(BENCH_800_DIR)
+	@failed=""; \
+	for test in $(BENCH_TESTS); do \
+	  $(SIM) --seed 1 $(MODELS:%=$(GRADE_SRC)/%) $(GRADE_RTL) $(BENCH:%=$(GRADE_SRC)/%) +test=$$test +seed=1 +period_ns=0.8 \
+	    > $(BENCH_800_DIR)/$$test.log 2>&1 && grep -q '^BENCH PASS' $(BENCH_800_DIR)/$$test.log \
+	    && echo "PASS $$test at 800 ps" || { echo "FAIL $$test at 800 ps"; grep -m3 '^ERROR' $(BENCH_800_DIR)/$$test.log; failed="$$failed $$test"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-800: failed:$$failed"; exit 1; fi
+
+$(GRADE_RTL): $(GRADE_SRC)/design.json
+
+
+.PHONY: release-1.1-inputs release-1.1-inputs-check pins-release
+
+release-1.1-inputs:
+	$(MAKE) --no-print-directory RELEASE=1.1 VARIANT=strip views
+	@mkdir -p flow/release_1.1
+	@set -- $(RELEASE_1.1_FILES); for copy in $(GRADE_FIXED_INPUTS); do cp $$1 $$copy; echo "$$1 -> $$copy"; shift; done
+
+release-1.1-inputs-check:
+	$(MAKE) --no-print-directory RELEASE=1.1 VARIANT=strip views
+	@status=0; set -- $(RELEASE_1.1_FILES); \
+	for copy in $(GRADE_FIXED_INPUTS); do \
+	  if cmp $$1 $$copy; then echo "SAME $$copy as $$1"; else echo "DIFFERS $$copy from $$1"; status=1; fi; shift; \
+	done; exit $$status
+
+$(RELEASE_1.1_BASE):
+	$(MAKE) --no-print-directory RELEASE=1.1 VARIANT=base eco-saturation
+
+# make pins-release RELEASE=1.2 [VARIANT=strip] compares the finished grade
+# revision's pin file with release 1.1's for that revision, row by row: every
+# pin's side, layer, place and size.
+pins-release: $(LAYOUT_DIR)/views.done
+	@if cmp -s $(VIEW_DIR)/mld_top.pins.csv flow/release_1.1/pins_$(VARIANT).csv; then \
+	  echo "PINS $(VARIANT): $$(($$(wc -l < $(VIEW_DIR)/mld_top.pins.csv) - 1)) pins equal release 1.1's"; \
+	else \
+	  diff $(VIEW_DIR)/mld_top.pins.csv flow/release_1.1/pins_$(VARIANT).csv | head -20; \
+	  echo "PINS $(VARIANT): the pin file differs from release 1.1's"; exit 1; \
+	fi
 
 eco-sources: $(ECO_SRC)/design.json
 

@@ -9,7 +9,7 @@ source flow/reports.tcl
 read_db $build_dir/cts_func.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/mld_shift.sdc
+read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -9,7 +9,7 @@ source flow/ports.tcl
 # constraints: the functional round repairs slew, load, setup and hold, and
 # the shift round hold alone, where clk and pclk are timed together.
 set mode $::env(ECO_MODE)
-set mode_sdc [dict create func $func_sdc shift constraints/mld_shift.sdc]
+set mode_sdc [dict create func $func_sdc shift $shift_sdc]
 if {![dict exists $mode_sdc $mode]} {
   error "ECO_MODE must be one of [dict keys $mode_sdc], not $mode"
 }

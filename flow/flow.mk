@@ -5,7 +5,7 @@
 DESIGN_NAME := mld_top
 LAYOUT_TOOL_TCL ?= tools/layout.tcl
 LAYOUT_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
-LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl constraints/mld_func.sdc
+LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC)
 FLOORPLAN_SCRIPTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/sizing.tcl flow/pdn.tcl flow/pins.tcl \
   flow/scan_swap.tcl scripts/write_pins.tcl $(LAYOUT_TOOL_TCL)
 PLACE_SCRIPTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/floorplan_figures.tcl
@@ -13,15 +13,21 @@ PLACE_SCRIPTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/fl
 ifeq ($(VARIANT),base)
 FLOORPLAN_INPUTS := $(OUT)/synth.v
 else
-FLOORPLAN_INPUTS := $(BUILD_ROOT)/base/final.v $(BUILD_ROOT)/base/sizing.tcl $(BUILD_ROOT)/base/pins.csv
+FLOORPLAN_INPUTS := $(LAYOUT_ROOT)/base/final.v $(LAYOUT_ROOT)/base/sizing.tcl $(LAYOUT_ROOT)/base/pins.csv
 
-$(BUILD_ROOT)/base/final.v $(BUILD_ROOT)/base/sizing.tcl $(BUILD_ROOT)/base/pins.csv &: FORCE
+$(LAYOUT_ROOT)/base/final.v $(LAYOUT_ROOT)/base/sizing.tcl $(LAYOUT_ROOT)/base/pins.csv &: FORCE
 	$(MAKE) --no-print-directory VARIANT=base eco
+endif
+
+# The grade keeps release 1.1's outline, macro row and pins, which are its
+# inputs in flow/release_1.1.
+ifeq ($(RELEASE),1.2)
+FLOORPLAN_INPUTS += $(GRADE_FIXED_INPUTS)
 endif
 
 # The finished layout of the release: release 1.0 ends with the ECO below,
 # and release 1.1 adds the saturation flag to it.
-release_dir = $(if $(filter 1.0,$(RELEASE)),$(BUILD_ROOT)/$(1),$(BUILD_ROOT)/eco/$(1))
+release_dir = $(if $(filter 1.0,$(RELEASE)),$(BUILD_ROOT)/$(1),$(if $(filter 1.2,$(RELEASE)),$(BUILD_ROOT)/g1250/$(1),$(BUILD_ROOT)/eco/$(1)))
 LAYOUT_DIR = $(call release_dir,$(VARIANT))
 ECO_OUT = $(BUILD_ROOT)/eco/$(VARIANT)
 
@@ -87,7 +93,7 @@ endef
 
 # The tree and the functional repair come first, then hold in scan shift.
 $(OUT)/cts.inputs: $(OUT)/place.odb FORCE
-	$(call stamp,$(OUT)/place.odb $(STAGE_COMMON) flow/cts.tcl flow/cts_shift.tcl constraints/mld_shift.sdc,$(TOOL_VERSIONS))
+	$(call stamp,$(OUT)/place.odb $(STAGE_COMMON) flow/cts.tcl flow/cts_shift.tcl $(SHIFT_SDC),$(TOOL_VERSIONS))
 
 $(OUT)/cts.odb $(OUT)/cts.def &: $(OUT)/cts.inputs
 	$(call run_stage,cts,flow/cts.tcl)
@@ -118,7 +124,7 @@ finish: $(OUT)/final.def
 # is keyed to dates rather than to content: it runs again whenever the
 # finished layout or a script is newer than its last run, and what follows
 # it (GDS, views, the clock-tree check) is keyed to its date too.
-$(OUT)/eco.done: $(OUT)/final.odb flow/eco.tcl flow/ports.tcl constraints/mld_shift.sdc $(STAGE_COMMON)
+$(OUT)/eco.done: $(OUT)/final.odb flow/eco.tcl flow/ports.tcl $(SHIFT_SDC) $(STAGE_COMMON)
 	$(call run_stage,eco_func,flow/eco.tcl,ECO_MODE=func)
 	$(call run_stage,eco_shift,flow/eco.tcl,ECO_MODE=shift)
 	touch $@
@@ -179,7 +185,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_DIR = $(LAYOUT_DIR)/views
 
-$(LAYOUT_DIR)/views.done: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.gds flow/views.tcl scripts/write_pins.tcl $(LAYOUT_COMMON) constraints/mld_shift.sdc
+$(LAYOUT_DIR)/views.done: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.gds flow/views.tcl scripts/write_pins.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
 	@mkdir -p $(VIEW_DIR)
 	LAYOUT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_KIND=abstract $(PNR) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
@@ -232,7 +238,7 @@ $(ECO_CONE): eco/saturation_cone.sv constraints/eco_saturation_cone.sdc $(SYNTH_
 	@grep -cE '_ASAP7_75t_' $@ | sed 's/^/CONE cells /'
 
 $(ECO_OUT)/eco.done: $(OUT)/eco.done $(ECO_CONE) flow/eco_saturation.tcl flow/eco.tcl flow/ports.tcl \
-  constraints/mld_shift.sdc $(STAGE_COMMON)
+  $(SHIFT_SDC) $(STAGE_COMMON)
 	@mkdir -p $(ECO_OUT)
 	$(call run_eco_stage,eco_saturation,flow/eco_saturation.tcl)
 	$(call run_eco_stage,eco_func,flow/eco.tcl,ECO_MODE=func ECO_DIR=$(ECO_OUT) ECO_KEEP=$(ECO_OUT)/released_cells.txt)

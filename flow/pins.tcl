@@ -3,6 +3,17 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDefUnits])}]
 
+# FIXED PINS
+# A grade that drops in for a released revision takes every pin's layer,
+# place and size from that revision's pin file.
+if {[info exists fixed_pin_file]} {
+  foreach row [read_pin_file $fixed_pin_file] {
+    lassign $row name side layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  }
+  return
+}
+
 # STRIP
 # Pins keep the base's layers and places, and the north pins follow the
 # edge down by the strip's depth.

@@ -5,6 +5,18 @@ if {$variant ni {base strip}} {
   error "FLOW_VARIANT must be base or strip, not $variant"
 }
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+
+# GRADE
+# The 1.25 GHz grade (MLD_GRADE=1250) lays release 1.1's sources out at 800 ps
+# in its own build folder, in release 1.1's outline and on its pins, which are
+# inputs of the grade in flow/release_1.1. The 1.125 GHz grade is the default.
+set grade [expr {[info exists ::env(MLD_GRADE)] ? $::env(MLD_GRADE) : "1125"}]
+if {$grade ni {1125 1250}} {
+  error "MLD_GRADE must be 1125 or 1250, not $grade"
+}
+if {$grade eq "1250"} {
+  set build_root $build_root/g1250
+}
 set build_dir $build_root/$variant
 set base_dir $build_root/base
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -16,6 +28,13 @@ set refit_netlist $base_dir/final.v
 set sizing_file $base_dir/sizing.tcl
 set base_pin_file $base_dir/pins.csv
 set func_sdc constraints/mld_func.sdc
+set shift_sdc constraints/mld_shift.sdc
+if {$grade eq "1250"} {
+  set func_sdc constraints/mld_1250_func.sdc
+  set shift_sdc constraints/mld_1250_shift.sdc
+  set fixed_sizing_file flow/release_1.1/sizing.tcl
+  set fixed_pin_file flow/release_1.1/pins_$variant.csv
+}
 
 # LIBRARIES
 set vt_flavors {R L SL}

@@ -225,6 +225,32 @@ for {set i 0} {$i < [llength $xs] - 1} {incr i} {
   }
 }
 
+# FIXED OUTLINE
+# A grade that drops in for a released revision keeps that revision's die,
+# macro row, channels and strip depth, from the sizing file of its release.
+# Only the cell area and flop count are the grade's own, and utilization
+# follows from them.
+if {[info exists fixed_sizing_file]} {
+  source $fixed_sizing_file
+  if {abs($sizing(blocked_area) - $blocked_area) > 0.1} {
+    error [format "blocked area %.1f um2 differs from the release's %.1f um2: the macros or halos changed" \
+             $blocked_area $sizing(blocked_area)]
+  }
+  set sizing(cell_area) [format %.1f $cell_area]
+  set sizing(flop_count) $flop_count
+  file mkdir [file dirname $sizing_file]
+  set out [open $sizing_file w]
+  foreach key {cell_area flop_count macro_area blocked_area free_area die_width die_height margin row_top
+               strip_depth channel_density channels macros} {
+    puts $out [list set sizing($key) $sizing($key)]
+  }
+  close $out
+  puts [format "SIZING cells %.0f um2 (%d flops) in the fixed outline of %s: die %.3f x %.3f um, utilization %.1f%%" \
+          $cell_area $flop_count $fixed_sizing_file $sizing(die_width) $sizing(die_height) \
+          [expr {100.0 * $cell_area / $sizing(free_area)}]]
+  return
+}
+
 # DIE
 # The die is die_aspect times as wide as high, and its core less the blocked
 # area holds the scan-inserted cells at the base utilization.

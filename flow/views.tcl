@@ -54,7 +54,7 @@ foreach macro $macro_masters {
 # The pin nearest the mean moves between corners, so each corner gets a file.
 if {$kind eq "constraints"} {
   set view_mode $::env(VIEW_MODE)
-  set mode_sdc [dict create func $func_sdc shift constraints/mld_shift.sdc]
+  set mode_sdc [dict create func $func_sdc shift $shift_sdc]
   if {![dict exists $mode_sdc $view_mode]} {
     error "VIEW_MODE must be one of [dict keys $mode_sdc], not $view_mode"
   }

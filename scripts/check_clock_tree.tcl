@@ -4,7 +4,7 @@ source flow/settings.tcl
 set def_file $::env(CHECK_DEF)
 set mode $::env(CHECK_MODE)
 set report_file $::env(CHECK_REPORT)
-set mode_sdc [dict create func constraints/mld_func.sdc shift constraints/mld_shift.sdc]
+set mode_sdc [dict create func $func_sdc shift $shift_sdc]
 if {![dict exists $mode_sdc $mode]} {
   error "CHECK_MODE must be one of [dict keys $mode_sdc], not $mode"
 }

@@ -339,6 +339,12 @@ proc passes_through {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
+# The lockup latch in any threshold flavour, which timing repair may swap.
+proc is_lockup {inst} {
+  set stem [lindex [split $::scan_lockup_cell _] 0]
+  expr {[lindex [split [[$inst getMaster] getName] _] 0] eq $stem}
+}
+
 proc next_on_chain {net} {
   set found {}
   set pending [list $net]
@@ -357,7 +363,7 @@ proc next_on_chain {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" || ([[$inst getMaster] getName] eq $::scan_lockup_cell && $pin eq "D")} {
+      if {$pin eq "SI" || ([is_lockup $inst] && $pin eq "D")} {
         lappend found [list inst $inst]
       } elseif {[passes_through $inst]} {
         set output [[$inst getFirstOutput] getNet]
@@ -399,7 +405,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
       break
     }
-    if {[[$item getMaster] getName] eq $scan_lockup_cell} {
+    if {[is_lockup $item]} {
       incr lockups
       set net [[$item findITerm Q] getNet]
       continue

@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # The checks that the sign-off command does not make. Each writes its log
 # under $(CHECKS_DIR) and fails when it can't run.
-CHECKS_DIR = $(BUILD_ROOT)/checks
+CHECKS_DIR = $(LAYOUT_ROOT)/checks
 BENCH_SIM ?= tools/sim_bench.sh
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard models/fakeram_*.sv)
@@ -14,7 +14,7 @@ MACRO_MODELS := $(wildcard models/fakeram_*.sv)
 # netlist first. The kit has simulation models for its RVT cells only, and
 # the other flavours differ in timing alone, so the simulated copy of the
 # netlist names each cell by its RVT twin.
-NETLIST ?= $(BUILD_ROOT)/base/scan.v
+NETLIST ?= $(LAYOUT_ROOT)/base/scan.v
 SCAN_DIR = $(CHECKS_DIR)/scan-flush/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))-$(basename $(notdir $(NETLIST)))
 
 scan-flush: $(NETLIST) scripts/scan_chains.tcl tb/scan/tb_scan_flush.sv
@@ -56,7 +56,7 @@ xcheck: $(RELEASE_RTL) tb/xcheck/tb_xcheck.sv
 # insertion delay, on the latest layout of the variant.
 TARGETS_LOG = $(CHECKS_DIR)/targets-$(VARIANT).log
 
-targets: $(OUT)/place.odb $(BUILD_ROOT)/base/scan.v scripts/check_targets.tcl
+targets: $(OUT)/place.odb $(LAYOUT_ROOT)/base/scan.v scripts/check_targets.tcl
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	$(PNR) scripts/check_targets.tcl > $(TARGETS_LOG) 2>&1 || status=$$?; \
@@ -69,7 +69,7 @@ targets: $(OUT)/place.odb $(BUILD_ROOT)/base/scan.v scripts/check_targets.tcl
 # they stand, and fails when one is missing; make floorplan builds them. It
 # does not bring them up to date first, since a rebuild of the strip's pin
 # file would replace the file that it is asked to judge.
-PINS_COMPARE_FILES := $(BUILD_ROOT)/base/pins.csv $(BUILD_ROOT)/strip/pins.csv $(BUILD_ROOT)/base/sizing.tcl
+PINS_COMPARE_FILES := $(LAYOUT_ROOT)/base/pins.csv $(LAYOUT_ROOT)/strip/pins.csv $(LAYOUT_ROOT)/base/sizing.tcl
 
 pins-compare: scripts/compare_pins.tcl
 	tclsh scripts/compare_pins.tcl $(PINS_COMPARE_FILES)
@@ -84,7 +84,7 @@ pins-compare-final: FORCE
 
 pins-compare-views: scripts/compare_pins.tcl
 	tclsh scripts/compare_pins.tcl $(call release_dir,base)/views/mld_top.pins.csv \
-	  $(call release_dir,strip)/views/mld_top.pins.csv $(BUILD_ROOT)/base/sizing.tcl
+	  $(call release_dir,strip)/views/mld_top.pins.csv $(LAYOUT_ROOT)/base/sizing.tcl
 
 # HAND-OFF VIEWS READ BACK
 # make views-readback [VARIANT=strip] reads the finished revision's views as

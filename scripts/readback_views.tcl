@@ -276,7 +276,7 @@ if {$step eq "layout"} {
   set reference $readback_dir/layout_${readback_mode}_$readback_corner.slacks
   file delete $reference
   set layout_db $build_dir/final.odb
-  set layout_sdc [dict get [dict create func $func_sdc shift constraints/mld_shift.sdc] $readback_mode]
+  set layout_sdc [dict get [dict create func $func_sdc shift $shift_sdc] $readback_mode]
   require [list $layout_db $layout_sdc]
   read_db $layout_db
   read_kit_libraries $readback_corner

@@ -25,7 +25,8 @@ set twins [dict values $scan_flop_map]
 proc cell_kind {inst} {
   set cell [lindex [split [[$inst getMaster] getName] _] 0]
   if {$cell in $::twins} { return flop }
-  if {[[$inst getMaster] getName] eq $::scan_lockup_cell} { return lockup }
+  # The lockup latch in any threshold flavour, which timing repair may swap.
+  if {$cell eq [lindex [split $::scan_lockup_cell _] 0]} { return lockup }
   if {[regexp {^(BUF|HB)} $cell]} { return buffer }
   if {[regexp {^(INV|CKINV)} $cell]} { return inverter }
   return other

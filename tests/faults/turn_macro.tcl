@@ -1,4 +1,4 @@
-set layout build/base/place.def
+set layout [expr {$argc > 0 ? [lindex $argv 0] : "build/base/place.def"}]
 
 set in [open $layout]
 set lines [split [read $in] \n]
