@@ -358,8 +358,9 @@ $(RELEASE_1.1_BASE):
 
 # make pins-release RELEASE=1.2 [VARIANT=strip] compares the finished grade
 # revision's pin file with release 1.1's for that revision, row by row: every
-# pin's side, layer, place and size.
-pins-release: $(LAYOUT_DIR)/views.done
+# pin's side, layer, place and size. Its die must equal release 1.1's too.
+pins-release: $(LAYOUT_DIR)/views.done scripts/compare_outline.tcl
+	tclsh scripts/compare_outline.tcl $(LAYOUT_DIR)/final.def flow/release_1.1/sizing.tcl $(VARIANT)
 	@if cmp -s $(VIEW_DIR)/mld_top.pins.csv flow/release_1.1/pins_$(VARIANT).csv; then \
 	  echo "PINS $(VARIANT): $$(($$(wc -l < $(VIEW_DIR)/mld_top.pins.csv) - 1)) pins equal release 1.1's"; \
 	else \

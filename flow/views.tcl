@@ -114,7 +114,7 @@ if {$kind eq "constraints"} {
       error "the resolved $view_mode constraints still hold $what"
     }
   }
-  set view_sdc $view_dir/[file rootname [file tail $sdc]]_$view_corner.sdc
+  set view_sdc $view_dir/mld_${view_mode}_$view_corner.sdc
   set out [open $view_sdc w]
   puts $out $text
   close $out

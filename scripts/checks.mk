@@ -91,17 +91,17 @@ pins-compare-views: scripts/compare_pins.tcl
 # a chip integrator does, each read in a session of its own. The LEF abstract
 # is placed as a macro at a small top and timed with each corner's Liberty,
 # the pin file is compared with the final DEF, and the netlist is timed with
-# its slow-corner SPEF. For each mode, the layout is then timed under the
-# committed constraints, and the netlist with the SPEF under the views'
-# constraints in a session without the sign-off procedures, and their port
-# slacks are compared. The views are read as they stand, not rebuilt, from
+# each corner's SPEF. For each mode and corner, the layout is then timed
+# under the committed constraints, and the netlist with the SPEF under the
+# views' constraints in a session without the sign-off procedures, and
+# their port slacks are compared. The views are read as they stand, not rebuilt, from
 # VIEW_DIR.
 READBACK_DIR = $(BUILD_ROOT)/readback/$(RELEASE)/$(VARIANT)
 READBACK_CORNERS := SS TT FF
-READBACK_SPEF_CORNER := SS
+READBACK_SPEF_CORNERS := SS TT FF
 READBACK_MODES := func shift
-READBACK_SESSIONS = $(READBACK_CORNERS:%=macro@%) pins netlist@$(READBACK_SPEF_CORNER) \
-  $(foreach mode,$(READBACK_MODES),layout.$(mode)@$(READBACK_SPEF_CORNER) budgets.$(mode)@$(READBACK_SPEF_CORNER))
+READBACK_SESSIONS = $(READBACK_CORNERS:%=macro@%) pins $(READBACK_SPEF_CORNERS:%=netlist@%) \
+  $(foreach corner,$(READBACK_SPEF_CORNERS),$(foreach mode,$(READBACK_MODES),layout.$(mode)@$(corner) budgets.$(mode)@$(corner)))
 READBACK_FIGURES_macro := lef pinfile liberty placed supplies access tracks insertion period ideal output input
 READBACK_FIGURES_pins := def pinfile
 READBACK_FIGURES_netlist := netlist spef slack output input

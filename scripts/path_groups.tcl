@@ -12,13 +12,30 @@ foreach needed [list $layout_file $func_sdc] {
 }
 
 # DESIGN
+# A layout timed on its own parasitics has its tree, so the port budgets
+# count from the reference pin that the constraints find on it.
 read_db $layout_file
+if {[info exists ::env(GROUPS_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 if {[info exists ::env(GROUPS_SPEF)]} {
+  set_propagated_clock [all_clocks]
   read_spef $::env(GROUPS_SPEF)
 } else {
   estimate_parasitics -placement
+}
+
+# The SRAMs have typical views only. GROUPS_SRAM_DERATE replaces their late
+# derate of 10% with another, for their delays and checks alike.
+if {[info exists ::env(GROUPS_SRAM_DERATE)]} {
+  set late $::env(GROUPS_SRAM_DERATE)
+  set srams [get_lib_cells {*/fakeram_256x128 */fakeram_32x46}]
+  set_timing_derate -early [expr {2.0 - $late}] -cell_delay $srams
+  set_timing_derate -late $late -cell_delay $srams
+  set_timing_derate -early $late -cell_check $srams
+  set_timing_derate -late $late -cell_check $srams
 }
 
 # ENDPOINTS BY REGISTER
@@ -58,8 +75,8 @@ set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
 
 # REPORT
 set out [open $report_file w]
-puts $out [format "GROUPS %s, worst slack %.1f ps, %d endpoints under 30 ps" $layout_file \
-             [expr {[worst_slack -max]}] [llength $paths]]
+puts $out [format "GROUPS %s%s, worst slack %.1f ps, %d endpoints under 30 ps" $layout_file \
+             [expr {[info exists late] ? ", SRAM late derate $late" : ""}] [worst_slack -max] [llength $paths]]
 puts $out [format "%-70s %9s %8s %8s" group worst_ps failing under_30]
 foreach entry [lsort -real -index 1 [lmap {group figures} $groups {list $group {*}$figures}]] {
   lassign $entry group worst failing count
