@@ -315,9 +315,10 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/patch_sources.py design.json $(RT
 # 1.25 GHZ GRADE
 # The grade's sources: release 1.1's, with the grade's own patches on top.
 # The bench keeps the clock of the design description, and the sign-off
-# configuration runs the workload for power at 800 ps.
+# configuration runs the workload for power at 800 ps. The description
+# names the grade's constraints.
 $(GRADE_SRC)/design.json: $(ECO_PATCHES) $(GRADE_PATCHES) scripts/patch_sources.py design.json $(RTL) $(BENCH) $(MODELS)
-	python3 scripts/patch_sources.py --out $(GRADE_SRC) --patch $(ECO_PATCHES) $(GRADE_PATCHES)
+	python3 scripts/patch_sources.py --out $(GRADE_SRC) --patch $(ECO_PATCHES) $(GRADE_PATCHES) --sdc constraints/mld_1250_func.sdc
 
 # make bench-800 RELEASE=1.2 runs every test of the bench on the grade's RTL
 # with the core clock at 800 ps, in the simulator, one run a test.

@@ -12,8 +12,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # SCAN ENABLE
 # Scan shift is off in functional mode, so the scan muxes and the test pins of the clock gates are held.
 # A layout run with MLD_SCAN_ENABLE_FREE set leaves the enable free, so that shift paths get hold repair too.
+# The free enable is timed for hold only: it changes in scan shift, which the shift constraints
+# time at 10 ns, and its paths to the pclk flops would otherwise be held to the crossing's bound.
 if {![info exists ::env(MLD_SCAN_ENABLE_FREE)] || !$::env(MLD_SCAN_ENABLE_FREE)} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

@@ -105,6 +105,12 @@ set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.30}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m8_strap {width 1.6 spacing 1.0 pitch 10.8 offset 2.06}   ;# between M6 pairs, clear of the other net
 set m9_strap {width 1.6 spacing 1.0 pitch 10.8 offset 6.0}
+# At 800 ps the drop at the kernel SRAMs passed 2% on the grid above. The
+# grade's M8 straps are half as wide at half the pitch, which doubles the
+# via stacks from the M5 straps and keeps each pair clear of the M6 pairs.
+if {$grade eq "1250"} {
+  set m8_strap {width 0.8 spacing 0.5 pitch 5.4 offset 2.06}
+}
 set cut_pitch_m5_m8 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 

@@ -8,6 +8,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
 parser.add_argument("--patch", nargs="+", required=True)
+parser.add_argument("--sdc", nargs="+", help="the constraints that the design description names, if not its own")
 args = parser.parse_args()
 
 # COPY
@@ -37,5 +38,7 @@ prefix = out.as_posix() + "/"
 design["files"] = [prefix + name for name in design["files"]]
 design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
 design["model"] = prefix + design["model"]
+if args.sdc:
+    design["flow"]["sdc"] = args.sdc
 (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 print(f"PATCH sources in {out}")
