@@ -25,6 +25,7 @@ LAYOUT_ROOT := $(BUILD_ROOT)/g1250
 FUNC_SDC := constraints/mld_1250_func.sdc
 SHIFT_SDC := constraints/mld_1250_shift.sdc
 else
+export MLD_GRADE := 1125
 LAYOUT_ROOT := $(BUILD_ROOT)
 FUNC_SDC := constraints/mld_func.sdc
 SHIFT_SDC := constraints/mld_shift.sdc
@@ -278,9 +279,13 @@ SIGNOFF_OWN := scan-flush@NETLIST=$(LAYOUT_ROOT)/base/scan.v scan-flush@NETLIST=
 ifeq ($(VARIANT),strip)
 SIGNOFF_OWN += pins-compare-final
 endif
-# The grade's pins equal release 1.1's in both revisions.
+# The grade's pins and die equal release 1.1's in both revisions, and the
+# strip's run rebuilds release 1.1 to compare the grade's inputs with it.
 ifeq ($(RELEASE),1.2)
 SIGNOFF_OWN += pins-release
+ifeq ($(VARIANT),strip)
+SIGNOFF_OWN += release-1.1-inputs-check
+endif
 endif
 
 SIGNOFF_INPUTS_1.1 := $(ECO_SRC)/design.json $(ECO_ROOT)/synth.v
