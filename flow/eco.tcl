@@ -101,7 +101,7 @@ remove_fillers
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_design
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_ports BUFx2_ASAP7_75t_R

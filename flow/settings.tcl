@@ -129,6 +129,15 @@ set place_seed 1
 set clock_skew_limit 30
 set clock_balance_width 26
 
+# ECO
+# The flow's extraction reads setup a few ps worse than sign-off's. The
+# grade's last repair keeps a margin on it, for its thinner paths in the
+# strip's band.
+set eco_setup_margin 0
+if {$grade eq "1250"} {
+  set eco_setup_margin 10
+}
+
 # SCAN
 set scan_chains 8
 set scan_balance 0.01
