@@ -139,3 +139,177 @@ Second review
      - The input unit pads a short line with zero samples, cuts a long one,
        and sets ``ERRORS.LENGTH``.
      - Run ``test=stream``
+
+Speed grade review
+------------------
+
+The plan of the 1.25 GHz grade was reviewed with the requirements and the
+grade's limits before work on it began. Every finding stands and is covered
+as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The starting figures left out the strip. Moved to 800 ps, release
+       1.1's strip fails 233 endpoints (worst -70 ps), with the position
+       recursion, which must stay one cycle, 51 ps short.
+     - high
+     - Both revisions' figures in the plan. The recursion keeps its latency,
+       and its arithmetic or placement changes if it misses.
+     - Run r20: placed timing of both revisions at 800 ps by register group,
+       the recursion at +16.9 ps (base) and +26.2 ps (strip) with no change;
+       ``make formal`` and the bench on the grade's unchanged RTL
+   * - G2
+     - Drop-in held the pins' shapes and order, not their coordinates, and
+       said nothing of the clock's insertion delay, which every interface
+       path at chip level sees.
+     - high
+     - Release 1.1's pin files are inputs of the grade and are compared by
+       layer and coordinate. The insertion stays within the bound and is
+       given beside release 1.1's.
+     - Base ``[frozen]`` ports, pins, pin order and outline against release
+       1.1's base; ``make pins-release`` on both revisions (pins and die);
+       integration notes, section 1.25 GHz grade
+   * - G3
+     - The bench clocks at 888 ps unless told otherwise, so power and IR
+       drop would come from 1.125 GHz activity with the SRAMs at 1.25 GHz.
+     - medium
+     - The power workload runs with ``+period_ns=0.8``, and the grid is
+       sized again on the grade's netlist and activity.
+     - ``power`` and ``ir`` of both grade configurations (run r21), with the
+       workload's period in ``[power]``
+   * - G4
+     - Growth of the netlist and its repair at 800 ps lands in a fixed
+       outline, above the utilization that the floorplan check holds.
+     - medium
+     - Utilization stated from the grade's first synthesis, with a ceiling
+       on the strip band after repair.
+     - Floorplan check of the grade's placed layouts in CI (50.4% and
+       55.5%); band density 65.3% of the 72% ceiling after routing (run r20)
+   * - G5
+     - The SRAM paths keep about 25 ps at 800 ps, on typical-only views.
+     - medium
+     - SRAM setup and read slacks listed apart in the records, as
+       estimates. The column-sum loop stays at 5 cycles.
+     - Sign-off ``slack`` at SS and FF; SRAM paths in run r21 (129.3 ps
+       setup, 183.5 ps read at SS, estimates)
+   * - G6
+     - A loaded step of 3.5 columns with a step change of 1/256 passes 4
+       after 128 outputs.
+     - not a fault
+     - None. The step of the last output is checked at load, as the
+       section Geometry states.
+     - Run ``test=steps``, on the grade's RTL
+   * - G7
+     - Only ``signoff/mld_1250.toml`` is bound to the grade's limits by
+       name, so the strip could run under other limits.
+     - low
+     - The strip's configuration includes ``signoff/mld_1250.limits.toml``.
+     - ``signoff/mld_1250_strip.toml``; the strip's sign-off in run r21
+
+Review of the grade's specification
+-----------------------------------
+
+The grade's section of the specification, its constraints and its limits
+were then reviewed on their own, with the requirements, the floorplan notes
+and the integration notes, apart from their writing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR1
+     - Release 1.1 dropped 1.93% on VDD at the lane 0 kernel SRAM. At 800 ps
+       the same grid drops about 2.14%, over the limit of 2%.
+     - high
+     - The grade's own grid, sized on its netlist and the 800 ps workload
+       (section Power and IR drop).
+     - ``ir`` of both grade revisions; run r21 (2.13% on release 1.1's grid,
+       then the grade's grid)
+   * - GR2
+     - The strip's path from ``lp_valid`` to the record registers had
+       +16.0 ps in release 1.1. With the input budget at 320 ps it could end
+       near -37 ps, and a re-fit may only size and buffer.
+     - high
+     - Layout the grade afresh from a netlist synthesized at 800 ps, and
+       time the ``lp_*`` paths at SS with the tree built.
+     - Strip sign-off ``slack`` and ``clocks`` (run r21); the ``lp_*``
+       record registers were not among the endpoints under 30 ps at
+       placement (run r20)
+   * - GR3
+     - Keeping the share of the period takes 48 and 44 ps from the chip's
+       side of the pass-through bus, which is mostly wire.
+     - medium
+     - Not taken in the block: the budgets are the specification's limits
+       of the grade. The integration notes give the new budgets beside
+       release 1.1's.
+     - Integration notes, section 1.25 GHz grade
+   * - GR4
+     - The grade's tree moves the mean insertion delay, so a chip balanced
+       to release 1.1 loses part of its input budget and of its hold
+       margin, and only SS figures were given.
+     - medium
+     - The insertion of both revisions at SS, TT and FF, read back from the
+       views, beside release 1.1's, with the mean shift.
+     - ``make views-readback`` at SS, TT and FF; integration notes, section
+       1.25 GHz grade
+   * - GR5
+     - The SRAM setup margin at 800 ps could be smaller than the error of a
+       typical-only view, since the tree is 1.36 times slower at SS than at
+       TT.
+     - medium
+     - The SRAM slacks given apart, as estimates, and timed again with
+       the SRAM derate at 1.36.
+     - Run r21: 129.3 ps setup and 183.5 ps read at SS with the 10%
+       derate, 116.3 and 126.8 ps at 1.36 (``scripts/path_groups.tcl``)
+   * - GR6
+     - The tree misses its balance aim of 26 ps, and the margin of the
+       port registers in the 40 ps window was not measured.
+     - medium
+     - Quote sign-off's port skew, and hold the tree to the 30 ps bound.
+     - Sign-off ``clocks`` (port skew 9.1 ps in the base, run r21); targets
+       check of skew at SS and FF
+   * - GR7
+     - The hold argument scales skew from SS to FF by 0.59, where release
+       1.1 measured 0.80 and 0.88.
+     - low
+     - Report FF skew against the same 30 ps bound, and hold at FF from
+       sign-off.
+     - Targets check at FF (21.3 ps base, 21.5 ps strip); sign-off ``slack``
+       hold at FF in both modes
+   * - GR8
+     - The bench runs function at 888 ps, so the clock ratio of the reset
+       and crossing tests at 800 ps is never simulated.
+     - low
+     - Run every test of the bench at 800 ps as well.
+     - ``make bench-800``: 10 of 12 runs pass at 800 ps. ``test=registers``
+       and ``test=saturation`` fail on their own timing assumptions (listed
+       in the README); the design agrees with the model at every register
+       read
+   * - GR9
+     - The strip's sign-off compares logic and pin order with the grade
+       base only, and the limits allow any height from 136.3 to 142.6 um.
+     - low
+     - Compare each grade revision's pin file and die exactly with release
+       1.1's, in ``make signoff``.
+     - ``make pins-release`` on both revisions, with a planted fault for
+       each, and seen to fail on a lowered die (run r20)
+   * - GR10
+     - A request word from ``pclk`` must settle within the crossing bound,
+       now 800 ps.
+     - not a fault
+     - None. The core loads the word two core cycles after it samples the
+       request, and the reverse direction has a ``pclk`` period.
+     - Sign-off ``constrained`` and ``crossings``; ``test=resets``

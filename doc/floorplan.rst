@@ -325,6 +325,13 @@ These figures are estimates. The activity is not the workload's, and the SRAM
 power is that of typical-only views. The drop was not measured for this
 netlist, which has about a tenth more cell area.
 
+The 1.25 GHz grade keeps this grid but for M8, whose straps are 0.8 um wide
+at a 5.4 um pitch with the same 2.06 um offset, so that an M8 pair (2.1 um,
+the straps 0.5 um apart) still lies between the M6 pairs and every M5 strap
+gets twice the stacks. On release 1.1's grid the grade dropped 2.13% on VDD
+at the lane 0 kernel SRAM, and 1.59% on this one (run record Run r21: the
+grade's first sign-off, and its grid).
+
 Taps are TAPCELL_ASAP7_75t_R every 25 um, with end caps of the same cell at
 every row end, including the short rows of the channels.
 

@@ -27,6 +27,92 @@ measured with ``make views-readback`` on the hand-off views that run r15
 wrote (run record Run r15: hand-off views read back). Bit-level behaviour at
 the ports is given in the Gallegos-MLD interface, and is not repeated here.
 
+The 1.25 GHz grade
+------------------
+
+Release 1.2 is a faster grade of both revisions, with the function of
+release 1.1 at a core clock of 800 ps. It drops in for release 1.1: each
+revision keeps release 1.1's outline, ports, supply pins on M9, and the
+layer, centre, size and order of every signal pin, so the chip's floorplan
+and routes to the block stay. Inside the outline the grade is laid out
+afresh from a netlist synthesized at 800 ps, with denser M8 straps in its
+grid (Gallegos-MLD specification, section Speed grade of 1.25 GHz). ``make
+views RELEASE=1.2`` writes its views, under the same names, into
+``build/g1250/base/views`` and ``build/g1250/strip/views``. An integrator
+replaces every view of release 1.1 with the grade's.
+
+What changes at the block's boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``clk`` period
+     - 888 ps
+     - 800 ps
+   * - Input budget of the SLC, line-parameter and scan inputs and ``m_axis_tready``
+     - 355 ps
+     - 320 ps
+   * - Output budget of the results, ``s_axis_tready``, ``lp_ready`` and the scan outputs
+     - 400 ps
+     - 360 ps
+   * - Pass-through input and output budgets
+     - 480 and 445 ps
+     - 432 and 401 ps
+   * - Bound on the reset pins and the clock crossings
+     - 888 ps
+     - 800 ps
+   * - Power on the workload at SS
+     - 97.7 mW (base)
+     - 107.7 mW (both revisions)
+   * - Static IR drop inside the block
+     - 1.93%
+     - 1.59%
+
+``pclk``, the APB budgets, scan shift at 10 ns, the uncertainties and the
+derates are unchanged. The budgets keep their share of the period, so the
+chip's side of the pass-through bus loses 48 ps (input) and 44 ps (output)
+along with the core logic.
+
+The clock's insertion delay moves with the new tree. The port budgets count
+from the mean ``clk`` arrival at the block's registers, which sign-off's
+clocks check gives at each corner, with the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base, 1.1
+     - Base, 1.2
+     - Strip, 1.1
+     - Strip, 1.2
+   * - SS
+     - 268.9 ps
+     - 248.3 ps
+     - 257.0 ps
+     - 268.3 ps
+   * - TT
+     - 199.9 ps
+     - 185.4 ps
+     - 193.0 ps
+     - 199.3 ps
+   * - FF
+     - 161.7 ps
+     - 150.6 ps
+     - 157.7 ps
+     - 161.3 ps
+
+The grade base's clock arrives 11 to 21 ps earlier than release 1.1's, and
+the grade strip's 4 to 11 ps later, both well inside the specification's
+bound of 300 ps at SS. A chip that balanced its own clock to release 1.1's
+arrival must take the grade's from its timing views: the earlier base moves
+that much of each input budget to the chip, and takes the same from the
+hold margin of the chip's flops behind the block's outputs. Sign-off holds
+every port register within 7.0 ps (base) and 9.3 ps (strip) of the mean, in
+a window of 40 ps.
+
 Outline and pins
 ----------------
 

@@ -430,3 +430,156 @@ landing runs the bench with its coverage and mutants through the sign-off
 command. From the freeze on, a change to the RTL needs a reason from a
 sign-off report, a review or a failing test, given in its commit message and
 in a run record.
+
+Speed grade of 1.25 GHz
+-----------------------
+
+Release 1.2 is a faster grade of both revisions: the function of release 1.1
+at a core clock of 800 ps. It drops in for release 1.1, so each revision
+keeps release 1.1's outline, ports, and the layer, place and order of every
+pin, taken from release 1.1's pin files. The 1.125 GHz grade stays as
+released. The grade is laid out afresh from release 1.1's sources,
+synthesized whole at 800 ps, and both of its revisions come from its one
+scan-inserted netlist, the strip as a re-fit of the grade base's final
+netlist.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 800 ps in functional mode. ``pclk`` stays at 10 ns, and both
+clocks run at 10 ns in scan shift. Uncertainty (25 ps setup, 8 ps hold) and
+the derates (5%, and 10% on the SRAMs) are those of the 1.125 GHz grade.
+Each core-clock port budget keeps its share of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - 1.125 GHz
+     - 1.25 GHz
+     - Share of the period
+   * - SLC and line-parameter inputs, ``m_axis_tready``, scan inputs
+     - 355 ps
+     - 320 ps
+     - 40%
+   * - Pass-through input
+     - 480 ps
+     - 432 ps
+     - 54%
+   * - Result outputs, ``s_axis_tready``, ``lp_ready``, scan outputs
+     - 400 ps
+     - 360 ps
+     - 45%
+   * - Pass-through output
+     - 445 ps
+     - 401 ps
+     - 50%
+   * - APB
+     - 5 ns on ``pclk``
+     - 5 ns on ``pclk``
+     - 50%
+
+The reset pins and the two clock crossings keep their bound of one core
+period, now 800 ps, with the reasons of the 1.125 GHz grade. The grade adds
+no timing exception.
+
+Clock tree
+~~~~~~~~~~
+
+Sign-off holds each port register within 5% of the period of the mean clock
+arrival, 40 ps at 800 ps. The skew bound stays at 30 ps, which keeps 10 ps
+of the window for what routing and the port buffers add once the tree is
+built. In the grade's sign-off the port registers lie within 7.0 ps (base)
+and 9.3 ps (strip) of the mean. Hold at FF does not depend on the period,
+so the reasoning of the section Clock tree above holds, with the skew at FF
+held to the same 30 ps. The insertion delay bound stays at 300 ps. The
+grade's tree is built and balanced as in release 1.1. Figures at SS from the
+targets check (OCV derates off), for the layouts of commit 6fa94c5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk`` insertion, release 1.1
+     - ``clk`` insertion, grade
+     - Skew at SS and FF, grade
+   * - Base
+     - 254.0 to 281.2 ps
+     - 232.9 to 260.8 ps
+     - 27.9 and 25.7 ps
+   * - Strip
+     - 241.3 to 269.5 ps
+     - 253.5 to 280.2 ps
+     - 26.7 and 25.0 ps
+
+The base's tree lands about 21 ps earlier than release 1.1's and the
+strip's about 11 ps later. The integration notes give the insertion at each
+corner for a chip that balances to it.
+
+Utilization and band density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 800 ps gives 46,801 standard cells of 6,946.8 um2 at SS,
+1.2% more area than at 888 ps (46,112 cells, 6,864.4 um2), with 8.3% of the
+cells SLVT. Scan insertion brings the cells to 7,739 um2. In the fixed
+outline that is 50.4% of the base's 15,344 um2 of rows and 55.5% of the
+strip's 13,934 um2, so the utilization targets of 50% and 55% hold within
+their tolerance of 1%. The band above the macro row is the dense region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band density
+     - Placement
+     - Routing
+     - Ceiling
+   * - Base
+     - 54.9%
+     - 57.0%
+     - 72%
+   * - Strip
+     - 61.6%
+     - 64.2%
+     - 72%
+
+The ceiling of 72% is the floorplan check's, from the floorplan notes. The
+growth from placement to routing (repair, tree and hold buffers) is 2.1 and
+2.6 points, within the 12 points that the floorplan allows for it.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power comes from the workload run at 800 ps. The SRAM figures of the
+specification's limits scale with the access rate, so each 256x128 SRAM
+takes 3.33 mW and each 32x46 SRAM 0.89 mW, against 3.0 and 0.8 mW at
+888 ps. These rest on typical-only SRAM views and are estimates, as are the
+drops that follow from them.
+
+Static IR drop is held to 2% of the supply on each rail. On release 1.1's
+grid the grade base drops 2.13% on VDD and 2.01% on VSS, both at the lane 0
+kernel SRAM, which stands in the band and draws its current through the
+few via stacks between the M5 straps and the M8 mesh. The rest of the die
+stays under 1.1%. The grade's M8 straps are therefore half as wide (0.8 um)
+at half the pitch (5.4 um), which doubles those stacks and leaves M8's
+metal and the M9 supply pins as they were. On this grid both revisions drop
+1.59% on VDD and 1.45% on VSS, at 107.7 mW on the workload, 84.0 mW of it
+the SRAMs (run r21).
+
+Floorplan, clock tree and RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Apart from the M8 straps, the grade changes none of them. The macro row,
+the channels and the strip depth are release 1.1's, from the base's sizing,
+and the pins are placed from release 1.1's pin files. The first placements
+at 800 ps met the clock in both revisions (base +14.0 ps, strip +0.5 ps, run
+r20), with the position recursion at +16.9 ps in the base and +26.2 ps in
+the strip, so the recursion stays a one-cycle loop with its present
+arithmetic. On the grade's grid the placements kept +13.2 ps and +12.8 ps.
+
+The layout flow leaves ``scan_en`` free so that shift paths get hold
+repair. At 800 ps its paths to the ``pclk`` flops were held to the
+crossing's bound and led the repair after the tree, so in that flow the
+enable is timed for hold only. Sign-off holds it at 0 in functional mode
+and times it in scan shift. The last repair of the flow keeps 10 ps of
+setup margin on the flow's own extraction, which reads a few ps worse than
+sign-off's, for the strip's detector squares in its denser band.

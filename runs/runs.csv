@@ -33,3 +33,13 @@ r18,base,eco,60cdb84+eco,+10.6,0.0,+9.5,0,0,8876,49.9,saturation ECO on the rele
 r18,strip,eco,60cdb84+eco,+7.0,0.0,+10.9,0,0,8937,54.9,saturation ECO on the released layout: 291 cells added and none moved; the flow's own extraction after the func round; hold at FF
 r19,base,signoff,60cdb84+eco,+33.5,0.0,+7.3,0,0,8876,49.9,release 1.1: make signoff in one clean checkout of 7fdbcf8: SIGNOFF PASS 30 checks with frozen and the ECO goals and every own check; release run SIGNOFF PASS 31
 r19,strip,signoff,60cdb84+eco,+15.9,0.0,+10.8,0,0,8937,54.9,release 1.1: make signoff VARIANT=strip in the same checkout: SIGNOFF PASS 30 checks with frozen and the ECO goals and every own check
+r20,base,synthesis,60cdb84+eco,+20,0.0,,,,6947,,1.25 GHz grade: release 1.1's sources synthesized whole at 800 ps; 46801 cells; synthesis estimate
+r20,base,placement,60cdb84+eco,+14.0,0.0,,,,8148,53.1,1.25 GHz grade in release 1.1's outline and pins; position recursion +16.9 ps
+r20,strip,placement,60cdb84+eco,+0.5,0.0,,,,8238,59.1,1.25 GHz grade re-fit; band 61.8%; position recursion +26.2 ps
+r20,base,eco,60cdb84+eco,+11.4,0.0,+10.6,0,0,,,1.25 GHz grade through the flow on release 1.1's grid; flow's own extraction
+r20,strip,eco,60cdb84+eco,+20.5,0.0,+10.2,0,0,,,1.25 GHz grade through the flow on release 1.1's grid; flow's own extraction
+r21,base,signoff,60cdb84+eco,+17.5,0.0,+9.4,0,0,8877,50.4,grade on release 1.1's grid: SIGNOFF FAIL on ir (2.13% VDD and 2.01% VSS at the lane 0 kernel SRAM) and record; power 107.8 mW
+r21,base,eco,60cdb84+eco,+8.2,0.0,+10.3,0,,,,grade grid trial: M5 straps at 0.9 um over the kernel SRAMs; ir 2.27% VDD; flow's own extraction
+r21,base,eco,60cdb84+eco,-37.6,1.84,+10.6,0,0,,,grade grid trial: M8 0.8 um at 5.4 um; ir 1.60% VDD and 1.45% VSS; DRC clean; repair led by scan_en paths to the pclk flops
+r21,base,signoff,60cdb84+eco,+38.2,0.0,+10.2,0,0,8896,50.4,grade grid at 6fa94c5 with scan_en timed for hold only in the flow: 30 checks pass (record not run); ir 1.59%; power 107.7 mW
+r21,strip,signoff,60cdb84+eco,+7.3,0.0,+10.3,0,0,8859,55.5,grade strip at 6fa94c5: 30 checks pass (record not run); ir 1.59%; worst setup on a detector square
