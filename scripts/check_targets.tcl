@@ -150,7 +150,7 @@ proc driven_by_scan_enable {iterm} {
       return 0
     }
     set cell [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $cell]} {
+    if {[regexp {^(INV|CKINV)} $cell]} {
       incr inversions
     } elseif {![regexp {^(BUF|HB)} $cell]} {
       return 0
