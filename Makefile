@@ -348,11 +348,13 @@ $(GRADE_RTL): $(GRADE_SRC)/design.json
 .PHONY: release-1.1-inputs release-1.1-inputs-check pins-release
 
 release-1.1-inputs:
+	$(MAKE) --no-print-directory RELEASE=1.1 VARIANT=base views
 	$(MAKE) --no-print-directory RELEASE=1.1 VARIANT=strip views
 	@mkdir -p flow/release_1.1
 	@set -- $(RELEASE_1.1_FILES); for copy in $(GRADE_FIXED_INPUTS); do cp $$1 $$copy; echo "$$1 -> $$copy"; shift; done
 
 release-1.1-inputs-check:
+	$(MAKE) --no-print-directory RELEASE=1.1 VARIANT=base views
 	$(MAKE) --no-print-directory RELEASE=1.1 VARIANT=strip views
 	@status=0; set -- $(RELEASE_1.1_FILES); \
 	for copy in $(GRADE_FIXED_INPUTS); do \
