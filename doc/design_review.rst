@@ -245,9 +245,10 @@ and the integration notes, apart from their writing.
      - high
      - Layout the grade afresh from a netlist synthesized at 800 ps, and
        time the ``lp_*`` paths at SS with the tree built.
-     - Strip sign-off ``slack`` and ``clocks`` (run r21); the ``lp_*``
-       record registers were not among the endpoints under 30 ps at
-       placement (run r20)
+     - Strip sign-off ``slack`` and ``clocks``: +15.8 ps at SS in run r22,
+       on a lane sum, not on the ``lp_*`` paths; the ``lp_*`` record
+       registers were not among the endpoints under 30 ps at placement
+       (run r20)
    * - GR3
      - Keeping the share of the period takes 48 and 44 ps from the chip's
        side of the pass-through bus, which is mostly wire.

@@ -43,3 +43,5 @@ r21,base,eco,60cdb84+eco,+8.2,0.0,+10.3,0,,,,grade grid trial: M5 straps at 0.9 
 r21,base,eco,60cdb84+eco,-37.6,1.84,+10.6,0,0,,,grade grid trial: M8 0.8 um at 5.4 um; ir 1.60% VDD and 1.45% VSS; DRC clean; repair led by scan_en paths to the pclk flops
 r21,base,signoff,60cdb84+eco,+38.2,0.0,+10.2,0,0,8896,50.4,grade grid at 6fa94c5 with scan_en timed for hold only in the flow: 30 checks pass (record not run); ir 1.59%; power 107.7 mW
 r21,strip,signoff,60cdb84+eco,+7.3,0.0,+10.3,0,0,8859,55.5,grade strip at 6fa94c5: 30 checks pass (record not run); ir 1.59%; worst setup on a detector square
+r22,base,signoff,60cdb84+eco,+38.2,0.0,+10.2,0,0,8896,50.4,release 1.2: make signoff RELEASE=1.2 in one clean checkout (layouts of 99e970d): SIGNOFF PASS 30 checks and every own check; release run at caa0f06 SIGNOFF PASS 31; ir 1.59%; power 107.7 mW
+r22,strip,signoff,60cdb84+eco,+15.8,0.0,+10.3,0,0,8859,55.5,release 1.2: make signoff RELEASE=1.2 VARIANT=strip in the same checkout: SIGNOFF PASS 30 checks; every own check after the tracer and input-check fixes; ir 1.59%

@@ -16,6 +16,23 @@ mld-base,setup_slack_ns,0.076176
 mld-base,synth_cells,46112
 mld-base,timed_endpoints,47764
 mld-base,wire_length_um,592445
+mld-base-1250,bench_cycles,11454
+mld-base-1250,bench_in_samples_per_cycle,4
+mld-base-1250,bench_out_samples_per_lane_cycle,1.0022
+mld-base-1250,bench_slow_output_in_samples_per_cycle,2.6366
+mld-base-1250,cell_area_um2,8895.51
+mld-base-1250,core_area_um2,32118.2
+mld-base-1250,die_area_um2,32517.4
+mld-base-1250,excepted_endpoints,762
+mld-base-1250,exceptions,10
+mld-base-1250,hold_slack_ns,0.010193
+mld-base-1250,max_delays_ns,0.8
+mld-base-1250,period_ns,0.8
+mld-base-1250,power_mw,107.724
+mld-base-1250,setup_slack_ns,0.038161
+mld-base-1250,synth_cells,46801
+mld-base-1250,timed_endpoints,47772
+mld-base-1250,wire_length_um,603469
 mld-base-eco,bench_cycles,11454
 mld-base-eco,bench_in_samples_per_cycle,4
 mld-base-eco,bench_out_samples_per_lane_cycle,1.0022
@@ -50,6 +67,23 @@ mld-strip,setup_slack_ns,0.015992
 mld-strip,synth_cells,46112
 mld-strip,timed_endpoints,47764
 mld-strip,wire_length_um,613090
+mld-strip-1250,bench_cycles,11454
+mld-strip-1250,bench_in_samples_per_cycle,4
+mld-strip-1250,bench_out_samples_per_lane_cycle,1.0022
+mld-strip-1250,bench_slow_output_in_samples_per_cycle,2.6366
+mld-strip-1250,cell_area_um2,8859.14
+mld-strip-1250,core_area_um2,30708.5
+mld-strip-1250,die_area_um2,31100.9
+mld-strip-1250,excepted_endpoints,762
+mld-strip-1250,exceptions,10
+mld-strip-1250,hold_slack_ns,0.010303
+mld-strip-1250,max_delays_ns,0.8
+mld-strip-1250,period_ns,0.8
+mld-strip-1250,power_mw,107.693
+mld-strip-1250,setup_slack_ns,0.015823
+mld-strip-1250,synth_cells,46801
+mld-strip-1250,timed_endpoints,47772
+mld-strip-1250,wire_length_um,610018
 mld-strip-eco,bench_cycles,11454
 mld-strip-eco,bench_in_samples_per_cycle,4
 mld-strip-eco,bench_out_samples_per_lane_cycle,1.0022
