@@ -198,8 +198,8 @@ as below.
      - medium
      - SRAM setup and read slacks listed apart in the records, as
        estimates. The column-sum loop stays at 5 cycles.
-     - Sign-off ``slack`` at SS and FF; SRAM paths in run r21 (129.3 ps
-       setup, 183.5 ps read at SS, estimates)
+     - Sign-off ``slack`` at SS and FF; SRAM paths in run r22 (+132.9 ps
+       setup and +188.2 ps read at SS in the base, estimates)
    * - G6
      - A loaded step of 3.5 columns with a step change of 1/256 passes 4
        after 128 outputs.
@@ -273,23 +273,24 @@ and the integration notes, apart from their writing.
      - medium
      - The SRAM slacks given apart, as estimates, and timed again with
        the SRAM derate at 1.36.
-     - Run r21: 129.3 ps setup and 183.5 ps read at SS with the 10%
-       derate, 116.3 and 126.8 ps at 1.36 (``scripts/path_groups.tcl``)
+     - Run r22: at SS with the 10% derate, SRAM input setup +132.9 ps
+       (base) and +130.7 ps (strip), reads +188.2 and +212.2 ps; at 1.36,
+       +119.9, +117.7, +131.5 and +155.5 ps (``scripts/path_groups.tcl``)
    * - GR6
      - The tree misses its balance aim of 26 ps, and the margin of the
        port registers in the 40 ps window was not measured.
      - medium
      - Quote sign-off's port skew, and hold the tree to the 30 ps bound.
-     - Sign-off ``clocks`` (port skew 9.1 ps in the base, run r21); targets
-       check of skew at SS and FF
+     - Sign-off ``clocks``: port registers within 7.0 ps (base) and 9.3 ps
+       (strip) of the mean, run r22; targets check of skew at SS and FF
    * - GR7
      - The hold argument scales skew from SS to FF by 0.59, where release
        1.1 measured 0.80 and 0.88.
      - low
      - Report FF skew against the same 30 ps bound, and hold at FF from
        sign-off.
-     - Targets check at FF (21.3 ps base, 21.5 ps strip); sign-off ``slack``
-       hold at FF in both modes
+     - Targets check at FF (25.7 ps base, 25.0 ps strip, run r22); sign-off
+       ``slack`` hold at FF in both modes
    * - GR8
      - The bench runs function at 888 ps, so the clock ratio of the reset
        and crossing tests at 800 ps is never simulated.

@@ -78,7 +78,7 @@ along with the core logic.
 
 The clock's insertion delay moves with the new tree. The port budgets count
 from the mean ``clk`` arrival at the block's registers, which sign-off's
-clocks check gives at each corner, with the 5% derate:
+clocks check gives at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +107,10 @@ clocks check gives at each corner, with the 5% derate:
 The grade base's clock arrives 11 to 21 ps earlier than release 1.1's, and
 the grade strip's 4 to 11 ps later, both well inside the specification's
 bound of 300 ps at SS. A chip that balanced its own clock to release 1.1's
-arrival must take the grade's from its timing views: the earlier base moves
-that much of each input budget to the chip, and takes the same from the
-hold margin of the chip's flops behind the block's outputs. Sign-off holds
+arrival must take the grade's from its timing views. The earlier base takes
+that much time from the chip's paths into the block and from the hold
+margin of the chip's flops behind the block's outputs, and the later strip
+does the reverse. Sign-off holds
 every port register within 7.0 ps (base) and 9.3 ps (strip) of the mean, in
 a window of 40 ps.
 

@@ -481,7 +481,8 @@ Each core-clock port budget keeps its share of the period:
 
 The reset pins and the two clock crossings keep their bound of one core
 period, now 800 ps, with the reasons of the 1.125 GHz grade. The grade adds
-no timing exception.
+no timing exception to the sign-off constraints. The layout flow's own
+setting for ``scan_en`` is given below.
 
 Clock tree
 ~~~~~~~~~~
@@ -494,7 +495,7 @@ and 9.3 ps (strip) of the mean. Hold at FF does not depend on the period,
 so the reasoning of the section Clock tree above holds, with the skew at FF
 held to the same 30 ps. The insertion delay bound stays at 300 ps. The
 grade's tree is built and balanced as in release 1.1. Figures at SS from the
-targets check (OCV derates off), for the layouts of commit 6fa94c5:
+targets check (OCV derates off), for the layouts of run r22:
 
 .. list-table::
    :header-rows: 1

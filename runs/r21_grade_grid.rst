@@ -124,11 +124,12 @@ whole command.
      - 30 checks pass; ``record`` fails, since the run was not recorded
      - 30 checks pass; ``record`` fails, since the run was not recorded
 
-The SRAM paths of the base, timed with the command's SS parasitics and the
-10% SRAM derate, kept 129.3 ps of setup at the SRAM inputs and 183.5 ps on
-the reads, and 116.3 and 126.8 ps with the SRAM derate raised to 1.36
-(``scripts/path_groups.tcl`` with ``GROUPS_SRAM_DERATE``). These rest on
-typical-only views and are estimates.
+The SRAM paths of the base on release 1.1's grid, timed with the command's
+SS parasitics and the 10% SRAM derate, kept 129.3 ps of setup at the SRAM
+inputs and 183.5 ps on the reads, and 116.3 and 126.8 ps with the SRAM
+derate raised to 1.36 (``scripts/path_groups.tcl`` with
+``GROUPS_SRAM_DERATE``). Run r22 gives the final layouts' figures. These
+rest on typical-only views and are estimates.
 
 The bench at 800 ps
 -------------------

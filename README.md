@@ -7,15 +7,56 @@ averages a sliding window of up to six azimuth lines, and resamples each line
 from slant to ground range by cubic convolution, with positions from a
 second-order recursion reloaded per line. Results leave as 16-bit power on a
 64-bit AXI4-Stream. A 512-bit raw-echo bus crosses the block in two register
-stages. The block is flat, in ASAP7, on a core clock of 888 ps (1.126 GHz)
-with APB3 configuration on its own 100 MHz clock, and it is built in two
-layout revisions: base, and strip on a shorter outline.
+stages. The block is flat, in ASAP7, with APB3 configuration on its own 100 MHz
+clock, and it is built in two layout revisions: base, and strip on a
+shorter outline. Release 1.1 runs its core clock at 888 ps (1.126 GHz), and
+release 1.2 is a grade of the same function at 800 ps (1.25 GHz), a drop-in
+for release 1.1 in the same outlines and on the same pins.
 
-![Base revision of release 1.1, signal metals drawn from its GDS](doc/images/final_eco_base.png)
+![Base revision of release 1.2: the eleven 256x128 SRAMs along the south edge (blue), the two kernel SRAMs (orange), standard cells in the band and the channels (grey), and the M5 to M7 routes, drawn from its DEF](doc/images/floorplan_1250_base.png)
 
-## Targets and results
+## Release 1.2: the 1.25 GHz grade
 
-Release 1.1 is the design: release 1.0's two layouts with the flag
+Release 1.2 lays release 1.1's sources out afresh at 800 ps, synthesized
+whole with the grade's constraints, in release 1.1's outlines and on its pin
+files (specification, section Speed grade of 1.25 GHz). Figures are from
+run r22: `make signoff RELEASE=1.2` of both revisions in one clean clone,
+whose layouts were built at commit 99e970d, with the sign-off command
+recording and the project's own checks on the same layouts, then `signoff
+run --release` on both at commit caa0f06, which changed two of the
+project's checks and no layout input (`signoff/mld_1250.toml`,
+`signoff/mld_1250_strip.toml`). Timing is at SS, 0.63 V, 100 C with 5% OCV,
+hold also at FF.
+
+| Target | Limit | Base | Strip | Status |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 30 checks; release run 31 | PASS, 30 checks; release run 31 | met |
+| Core clock | 800 ps (1.25 GHz) | setup slack +38.2 ps | +15.8 ps | met |
+| Hold | no negative slack at SS or FF | +10.2 ps (FF) | +10.3 ps (FF) | met |
+| APB clock | 10 ns, asynchronous | slack, sdc, constrained and crossings pass | same | met |
+| Uncertainty and port budgets | setup 25 ps, hold 8 ps, the grade's budgets (320, 360, 432 and 401 ps) | port registers within 7.0 ps of the mean arrival (limit 40 ps) | 9.3 ps | met |
+| Modes | func and shift | both timed at SS, TT and FF | same | met |
+| Size | about 47,000 cells | 46,801 cells synthesized at 800 ps, `LANES` = 2, 13 macros | the base's final netlist, re-fitted | met |
+| Utilization | 50% base, 55% strip | 50.4% | 55.5% | met |
+| Drop-in | release 1.1's outline, ports and pins | 228.096 x 142.560 um; ports, pins, pin order and outline frozen against release 1.1's base; 1,394 pins equal release 1.1's pin file | 228.096 x 136.350 um; 1,394 pins equal release 1.1's strip | met |
+| Full scan | eight chains within 1% | 1,357 to 1,358 flops, flushed on the scan-inserted and the final netlist | same chains | met |
+| Clock gating | used | 15 gates, 39.1% of flops behind a gate | same | met |
+| SLVT share | at most 25% of cells | 6.9% of the layout | 6.2% | met |
+| clk skew | 30 ps at each corner | 27.9 ps at SS, 25.7 ps at FF | 26.7 ps, 25.0 ps | met |
+| clk insertion | 300 ps at SS | mean 248.3 ps (release 1.1: 268.9 ps) | 268.3 ps (257.0 ps) | met |
+| Clock slew | 60 ps at TT | 46.4 ps, worst pin of both trees | 45.2 ps | met |
+| Static IR drop | at most 2% per rail | 1.59% (VDD), 1.45% (VSS) | 1.59%, 1.45% | met, an estimate (typical-only SRAM views) |
+| DRC | no marker beyond a stock block's | 0 in 69 of the die's 345 windows; 55,713 markers in 15 rules that stock blocks break too were not judged | 0 in 65 of 322 windows; 54,231 markers not judged | met, as the command judges it |
+| LVS, routing, antennas | clean | pass (the kit has no antenna rules) | pass | met |
+| Power | reported | 107.7 mW on the workload at 800 ps, 84.0 mW of it the SRAMs | 107.7 mW | reported |
+| Input and output rate | 4.0 samples a cycle in, 1.0 a lane-cycle out | 4.0 and 1.0022, on the bench's own clock | same RTL | met |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 99.8% and 99.3%; 93.3% and 100% | same RTL | met |
+| Equivalence | netlists equal to the RTL | the placed netlist's proof is complete (`make eq-place RELEASE=1.2`); sign-off's `equiv` passes, and its `rtl` check rests 1,100 of 34,884 compare points on random simulation | same | met |
+| Bench at 800 ps | every test of the bench (the project's own) | 10 of 12 runs pass; `test=registers` and `test=saturation` fail on the bench's own assumptions of the clock ratio | same RTL | open |
+
+## Release 1.1
+
+Release 1.1 is the 1.125 GHz grade: release 1.0's two layouts with the flag
 `ERRORS.SATURATION` added by ECO (specification, section Resampler, and
 interface note, section Errors). Figures are from run r19: `make signoff`
 of both revisions from one clean checkout of commit 7fdbcf8, with the
@@ -56,21 +97,22 @@ time across levels.
 
 | Criterion | Result | Shown by |
 |---|---|---|
-| Both revisions SIGNOFF PASS from the same scan-inserted netlist, shown equivalent | both PASS; the strip re-fits the base's final netlist, and both 1.1 layouts are their 1.0 layouts with the same ECO; `equiv` and `rtl` pass in both | run r19, `runs/signoff.csv`, `signoff/mld_strip.toml` |
-| West, east and south pins unchanged, north pins moved only by the strip's depth | 645 west, 581 east, 102 south unchanged; 66 north 6.21 um lower, in order | run r19 (`pins-compare-final`), run record r14 |
-| GDS, LEF abstract, timing model and pin file for each revision, with the re-fit's run records | `make views` writes them with constraints that stand alone, and `make views-readback` reads them back | `flow/views.tcl`, run records r14, r15 and r19 |
+| Both revisions SIGNOFF PASS from the same scan-inserted netlist, shown equivalent | release 1.2: both PASS, the strip a re-fit of the grade base's final netlist; release 1.1: both PASS, each its 1.0 layout with the same ECO; `equiv` and `rtl` pass in all four | runs r22 and r19, `runs/signoff.csv`, `signoff/mld_1250_strip.toml`, `signoff/mld_strip.toml` |
+| West, east and south pins unchanged, north pins moved only by the strip's depth | 645 west, 581 east, 102 south unchanged; 66 north 6.21 um lower, in order, in both releases | runs r22 and r19 (`pins-compare-final`), run record r14 |
+| The grade drops in for release 1.1 | each grade revision's die and 1,394 pins equal release 1.1's, the base's ports, pins, pin order and outline frozen against release 1.1's base | run r22 (`make pins-release`, sign-off `frozen`) |
+| GDS, LEF abstract, timing model and pin file for each revision, with the re-fit's run records | `make views` writes them with constraints that stand alone, and `make views-readback` reads them back at SS, TT and FF | `flow/views.tcl`, run records r14, r15, r19 and r22 |
 
 ## Status
 
-Release 1.1 is signed off: both changed revisions ended SIGNOFF PASS under
-their own configurations (`signoff/mld_eco.toml`,
-`signoff/mld_strip_eco.toml`), with `[frozen]` and the ECO's goals met and
-every own check passing, under `make signoff` and then `signoff run
---release` in one clean checkout (run r19, figures from commit 7fdbcf8).
-Release 1.0.1 is release 1.0 signed off the same way in one checkout of
-831cb1f (run r17). Release 1.0 (run r15) held only in separate checkouts
-for each revision: in one checkout the strip's planted pin fault was
-rebuilt away.
+Release 1.2, the 1.25 GHz grade, is signed off: both revisions ended
+SIGNOFF PASS under their own configurations (`signoff/mld_1250.toml`,
+`signoff/mld_1250_strip.toml`) with every own check passing, under `make
+signoff RELEASE=1.2` and then `signoff run --release` in one clean checkout
+(run r22, layouts from commit 99e970d). In the same checkout release
+1.1's two finished layouts were built again, equal byte for byte to run
+r19's. Release 1.1 is signed off the same way (run r19, commit 7fdbcf8),
+and stays the default of `make`. Release 1.0.1 is release 1.0 signed off in
+one checkout of 831cb1f (run r17).
 
 Closed: the full-size RTL, frozen at commit 60cdb84 (specification, section
 RTL freeze), and release 1.1's change as a patch to it; the testbench and
@@ -78,19 +120,35 @@ the patched testbench with coverage and mutants in CI, the slot proof and
 the proofs behind the two surviving mutants; synthesis and its equivalence
 proofs, the designed floorplan with scan insertion, placement, clock tree
 with its balance on the routed tree, routing, fill, ECO and GDS of both
-revisions; the saturation ECO on both released layouts; hand-off views with
-constraints that stand alone, read back; the strip's re-fit under its own
-sign-off configuration; the locked outline goals; own checks each seen to
-fail on a planted fault; and `make signoff` with `signoff run --release` of
-both revisions of release 1.1 in one clean checkout, recorded in
-`runs/signoff.csv`.
+revisions; the saturation ECO on both released layouts; the 1.25 GHz grade
+of both revisions on release 1.1's outlines and pins, with its own
+constraints, grid and sign-off configurations, and its synthesis,
+placement, placed-netlist proof and early sign-off in CI; hand-off views
+with constraints that stand alone, read back; the strip's re-fit under its
+own sign-off configuration; the locked outline goals; own checks each seen
+to fail on a planted fault; and `make signoff` with `signoff run --release`
+of both revisions of releases 1.1 and 1.2, each in one clean checkout,
+recorded in `runs/signoff.csv`.
 
 Open:
 
-- Hold at FF is met with +7.3 ps (base) and +10.8 ps (strip), on
-  release 1.0 logic, and the strip's setup with +15.9 ps on the path
-  from the north pin `lp_valid` (run record r14). The base's worst setup
-  path is the ECO's own, at +33.5 ps. These are the thinnest margins.
+- The grade's thinnest margins are the strip's setup at SS, +15.8 ps on a
+  lane sum (`u_resample.u_lane[0].u_unit.sum_low`), and hold at FF,
+  +10.2 ps (base) and +10.3 ps (strip) on scan hops. In release 1.1 they are hold
+  at FF, +7.3 ps (base) and +10.8 ps (strip), and the strip's setup,
+  +15.9 ps on the path from the north pin `lp_valid` (run record r14).
+- The bench run at 800 ps fails two of its twelve runs on its own
+  assumptions: `test=registers` expects no `ERRORS.SATURATION` in a frame
+  of random samples, which clamps at 800 ps, and `test=saturation` expects
+  its APB accesses at the same core cycles in every step of its sweep,
+  which the clock ratio of 12.5 moves. The design and the model agree at
+  every register read. The bench is locked, so sign-off runs its tests on
+  the description's clock of 888 ps and only the power workload at 800 ps
+  (`make bench-800`, run record r21).
+- The grade base's clock arrives 11 to 21 ps earlier than release 1.1's and
+  the strip's 4 to 11 ps later, so a chip balanced to release 1.1 takes the
+  grade's arrival from its views (integration notes, section The 1.25 GHz
+  grade).
 - The bench sweeps a clearing write across a saturation event one core
   cycle at a time, and one of two adjacent steps holds the collision, but
   it can't tell which from the ports (run record r18).
@@ -101,8 +159,11 @@ Open:
 - The sustained workload clamps 1 of its 7,168 results at the top at
   `OUT_SHIFT` 14, the setting of release 1.0's bench, so the patched bench
   runs it at 15, with its size, data and rates unchanged (run record r18).
-- DRC is judged by the command on 69 of the die's 345 windows, and the
-  markers of the 13 rules that stock blocks break too are not judged.
+- DRC is judged by the command on about a fifth of each die's windows, and
+  the markers of the rules that stock blocks break too (13 in release 1.1,
+  15 in release 1.2) are not judged.
+- IR drop and power rest on typical-only SRAM views and the SRAM figures
+  of the limits, and are estimates.
 
 Runs and their records are in [runs/](runs/); the figures of every run that
 decided something are in `runs/runs.csv`.
@@ -123,7 +184,10 @@ It runs `make ci`: the bench of release 1.0 and the patched bench of release
 proof and the mutant proofs, the four-state reset check of release 1.1,
 synthesis and its equivalence proof, the floorplan and placement, the placed
 netlist's equivalence proof, early sign-off on the placed layout, the
-floorplan and scan check, the scan shift simulation and the targets check.
+floorplan and scan check, the scan shift simulation and the targets check,
+and then the grade's synthesis at 800 ps, floorplan and placement, placed
+netlist's proof, early sign-off under its own configuration, floorplan and
+scan check, scan shift and targets (`RELEASE=1.2`).
 Other targets:
 
 | Target | What it does |
@@ -139,11 +203,18 @@ Other targets:
 | `make formal` | the slot proof and the proofs behind the two surviving mutants |
 | `make pins-compare` | pin comparison of the two revisions' floorplans |
 | `make signoff` | every stage to the views, the sign-off command whole (`signoff/mld_eco.toml`, or `signoff/mld_strip_eco.toml` for the strip), then the scan flush on the scan-inserted and final netlists, the four-state reset check, the targets, the clock-tree check and, for the strip, the finished pins against the base; fails unless all pass. `SIGNOFF_ARGS=--record` has the command record its figures |
-| `make views-readback` | reads the hand-off views back as an integrator would: the LEF abstract and each corner's Liberty at a small top, the pin file against the DEF, the netlist with its SPEF, and the port slacks under the written constraints against the layout's own |
+| `make views-readback` | reads the hand-off views back as an integrator would: the LEF abstract and each corner's Liberty at a small top, the pin file against the DEF, and at SS, TT and FF the netlist with its SPEF and the port slacks under the written constraints against the layout's own |
+| `make pins-release RELEASE=1.2` | the finished grade revision's pin file and die against release 1.1's |
+| `make bench-800 RELEASE=1.2` | every test of the bench on the grade's RTL at 800 ps, in the simulator |
+| `make release-1.1-inputs` | writes the grade's inputs in `flow/release_1.1` (the base's sizing and both pin files) from a build of release 1.1; `make release-1.1-inputs-check` compares them with one |
 
 `RELEASE=1.0` on any of these builds and judges release 1.0 instead
-(`signoff/mld.toml` and `signoff/mld_strip.toml`); release 1.1 is the
-default. `build/` holds every output and is never committed.
+(`signoff/mld.toml` and `signoff/mld_strip.toml`), and `RELEASE=1.2` the
+1.25 GHz grade in `build/g1250` (`signoff/mld_1250.toml` and
+`signoff/mld_1250_strip.toml`), whose `make signoff` adds the pin and die
+comparison with release 1.1 and, for the strip, the check of its inputs.
+Release 1.1 is the default. `build/` holds every output and is never
+committed.
 
 ## Documents
 
