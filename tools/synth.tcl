@@ -49,7 +49,13 @@ set_clock_latency 0 [all_clocks]
 set_timing_derate -late 1.15
 
 # SYNTHESIS
-synthesize -stages $report_dir/stages
+# A release with a small change of the text is built like the release before
+# it, from the choices that that release's synthesis wrote (SYNTH_LIKE).
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $report_dir/stages {*}$like
 
 # REPORTS
 write_netlist $out_dir/synth.v
@@ -57,6 +63,7 @@ set listing [open $report_dir/libraries.txt w]
 puts $listing [join $libraries \n]
 close $listing
 report_results > $report_dir/results.txt
+report_choices > $report_dir/choices.txt
 report_cell_usage > $report_dir/cells.txt
 report_estimate -path_count 4 > $report_dir/estimate.txt
 report_checks -path_count 20 -format end > $report_dir/endpoints.txt
