@@ -5,6 +5,8 @@ include tools/tools.mk
 # off release 1.1, which adds the saturation flag to them by ECO. RELEASE=1.2
 # is the 1.25 GHz grade: release 1.1's sources laid out afresh at 800 ps in
 # release 1.1's outlines and on its pins, in a build folder of its own.
+# RELEASE=1.3 is the grade again, with a spare-cell pool and a revision field
+# that metal alone can change, in build/spare.
 VARIANT ?= base
 RELEASE ?= 1.1
 BUILD_ROOT ?= build
@@ -14,14 +16,16 @@ export BUILD_ROOT
 CONFIG_1.0 := $(if $(filter strip,$(VARIANT)),signoff/mld_strip.toml,signoff/mld.toml)
 CONFIG_1.1 := $(if $(filter strip,$(VARIANT)),signoff/mld_strip_eco.toml,signoff/mld_eco.toml)
 CONFIG_1.2 := $(if $(filter strip,$(VARIANT)),signoff/mld_1250_strip.toml,signoff/mld_1250.toml)
+CONFIG_1.3 := $(if $(filter strip,$(VARIANT)),signoff/mld_spare_strip.toml,signoff/mld_spare.toml)
 SIGNOFF_CONFIG := $(CONFIG_$(RELEASE))
-$(if $(SIGNOFF_CONFIG),,$(error RELEASE must be 1.0, 1.1 or 1.2, not $(RELEASE)))
+$(if $(SIGNOFF_CONFIG),,$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3, not $(RELEASE)))
+GRADE_RELEASES := 1.2 1.3
 
 # The grade's layouts, its sources and its constraints. The layout scripts
-# take the grade from MLD_GRADE.
-ifeq ($(RELEASE),1.2)
+# take the grade from MLD_GRADE, and the spare pool from MLD_SPARES.
+ifneq ($(filter $(RELEASE),$(GRADE_RELEASES)),)
 export MLD_GRADE := 1250
-LAYOUT_ROOT := $(BUILD_ROOT)/g1250
+LAYOUT_ROOT := $(BUILD_ROOT)/$(if $(filter 1.3,$(RELEASE)),spare,g1250)
 FUNC_SDC := constraints/mld_1250_func.sdc
 SHIFT_SDC := constraints/mld_1250_shift.sdc
 else
@@ -30,6 +34,7 @@ LAYOUT_ROOT := $(BUILD_ROOT)
 FUNC_SDC := constraints/mld_func.sdc
 SHIFT_SDC := constraints/mld_shift.sdc
 endif
+export MLD_SPARES := $(if $(filter 1.3,$(RELEASE)),1,0)
 OUT := $(LAYOUT_ROOT)/$(VARIANT)
 SIGNOFF_ARGS ?=
 SIGNOFF := env -u MLD_SCAN_ENABLE_FREE signoff
@@ -53,6 +58,11 @@ GRADE_SRC := $(BUILD_ROOT)/g1250/src
 GRADE_RTL := $(RTL:%=$(GRADE_SRC)/%)
 GRADE_PATCHES :=
 
+# Release 1.3's sources are release 1.2's with the revision field on top.
+SPARE_SRC := $(BUILD_ROOT)/spare/src
+SPARE_RTL := $(foreach file,$(RTL),$(if $(filter rtl/mld_regs.sv,$(file)),$(SPARE_SRC)/rtl/mld_revision.sv) $(SPARE_SRC)/$(file))
+SPARE_PATCHES := spare/revision_rtl.patch
+
 # Release 1.1's outline, macro row and pins are inputs of the grade, kept in
 # flow/release_1.1 as copies of the files that release 1.1's build writes:
 # the base's sizing and each revision's hand-off pin file. make
@@ -67,10 +77,14 @@ RELEASE_1.1_BASE := $(BUILD_ROOT)/eco/base/final.def
 RELEASE_RTL_1.0 := $(RTL)
 RELEASE_RTL_1.1 := $(ECO_RTL)
 RELEASE_RTL_1.2 := $(GRADE_RTL)
+RELEASE_RTL_1.3 := $(SPARE_RTL)
 RELEASE_RTL := $(RELEASE_RTL_$(RELEASE))
+RELEASE_SRC_1.2 := $(GRADE_SRC)
+RELEASE_SRC_1.3 := $(SPARE_SRC)
+RELEASE_SRC := $(RELEASE_SRC_$(RELEASE))
 # Synthesis reads the RTL of release 1.0 for releases 1.0 and 1.1, whose
-# layouts are release 1.0's, and the grade's own for the grade.
-SYNTH_RTL := $(if $(filter 1.2,$(RELEASE)),$(GRADE_RTL),$(RTL))
+# layouts are release 1.0's, and each grade release's own for the grade.
+SYNTH_RTL := $(if $(filter $(RELEASE),$(GRADE_RELEASES)),$(RELEASE_RTL),$(RTL))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth eq eq-place early bench formal sim check-floorplan ci signoff clean FORCE
@@ -91,12 +105,17 @@ define stamp
 endef
 
 # SYNTHESIS
-$(OUT)/synth.inputs: $(SYNTH_RTL) FORCE
-	$(call stamp,$(SYNTH_RTL) $(FUNC_SDC) $(SYNTH_INPUTS),$(TOOL_VERSIONS))
+# Release 1.3 changes release 1.2's text by a few lines, and is built like
+# release 1.2 from the choices that its synthesis wrote. Without them the
+# netlist came out 1,796 cells and 126 um2 larger.
+SYNTH_LIKE := $(if $(filter 1.3,$(RELEASE)),$(BUILD_ROOT)/g1250/base/synth/choices.txt)
+
+$(OUT)/synth.inputs: $(SYNTH_RTL) $(SYNTH_LIKE) FORCE
+	$(call stamp,$(SYNTH_RTL) $(SYNTH_LIKE) $(FUNC_SDC) $(SYNTH_INPUTS),$(TOOL_VERSIONS))
 
 $(OUT)/synth.v: $(OUT)/synth.inputs
 	rm -rf $(OUT)/synth
-	SYNTH_SDC=$(FUNC_SDC) $(SYNTH) $(OUT) $(SYNTH_RTL) > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTH) $(OUT) $(SYNTH_RTL) > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
 	@grep -E 'FLOW-040' $(OUT)/synth.log
 	@cat $(OUT)/synth/vt.txt
 
@@ -135,9 +154,9 @@ check-floorplan: $(OUT)/place.def
 # under release 1.0's configuration for releases 1.0 and 1.1, whose placed layouts are release
 # 1.0's, and under the grade's own for the grade.
 EARLY_INPUT := $(if $(wildcard flow/flow.mk),$(OUT)/place.def,$(OUT)/synth.v)
-EARLY_CONFIG := $(if $(filter 1.2,$(RELEASE)),$(CONFIG_1.2),$(CONFIG_1.0))
+EARLY_CONFIG := $(if $(filter $(RELEASE),$(GRADE_RELEASES)),$(SIGNOFF_CONFIG),$(CONFIG_1.0))
 
-early: $(EARLY_INPUT) $(if $(filter 1.2,$(RELEASE)),$(GRADE_SRC)/design.json)
+early: $(EARLY_INPUT) $(if $(RELEASE_SRC),$(RELEASE_SRC)/design.json)
 	$(SIGNOFF) run $(EARLY_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT) \
 	  --out $(BUILD_ROOT)/signoff/early-$(RELEASE)-$(VARIANT)
 
@@ -242,11 +261,23 @@ $(BUILD_ROOT)/g1250/base/floorplan.png: $(BUILD_ROOT)/g1250/base/final.def scrip
 doc/images/floorplan_1250_base.png: $(BUILD_ROOT)/g1250/base/floorplan.png
 	convert $< -resize 800x -colors 64 $@
 
+# Release 1.3's finished base in the same way, with the spare cells and the
+# revision field's tie cells marked. The DEF comes from a run with
+# RELEASE=1.3.
+$(BUILD_ROOT)/spare/base/floorplan.png: $(BUILD_ROOT)/spare/base/final.def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $< --lef $(GDS_LEFS) --out $@ --mark spare_ u_regs.u_revision \
+	  > $(@D)/floorplan_picture.log 2>&1 || { tail -20 $(@D)/floorplan_picture.log; exit 1; }
+	@grep -E '^PICTURE' $(@D)/floorplan_picture.log
+
+doc/images/floorplan_spare_base.png: $(BUILD_ROOT)/spare/base/floorplan.png
+	convert $< -resize 800x -colors 64 $@
+
 # CONTINUOUS INTEGRATION
-# A step named target@VAR=value runs with that setting: the grade's steps
-# run with RELEASE=1.2.
+# A step named target@VAR=value runs with that setting: release 1.3's steps
+# run with RELEASE=1.3. Release 1.2 keeps make signoff, and its synthesis
+# runs on the way, since release 1.3 is synthesized like it.
 CI_STEPS := bench bench-eco formal xcheck synth eq place eq-place early check-floorplan scan-flush targets \
-  $(addsuffix @RELEASE=1.2,synth place eq-place early check-floorplan scan-flush targets)
+  $(addsuffix @RELEASE=1.3,bench-800 synth eq-revision place eq-place early check-floorplan scan-flush targets)
 
 ci:
 	@passed=0; failed=0; \
@@ -281,15 +312,20 @@ SIGNOFF_OWN += pins-compare-final
 endif
 # The grade's pins and die equal release 1.1's in both revisions, and the
 # strip's run rebuilds release 1.1 to compare the grade's inputs with it.
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter $(RELEASE),$(GRADE_RELEASES)),)
 SIGNOFF_OWN += pins-release
 ifeq ($(VARIANT),strip)
 SIGNOFF_OWN += release-1.1-inputs-check
 endif
 endif
+# Release 1.3 plans the scan_en tree's latency, and its check judges it.
+ifeq ($(RELEASE),1.3)
+SIGNOFF_OWN += scan-enable-tree
+endif
 
 SIGNOFF_INPUTS_1.1 := $(ECO_SRC)/design.json $(ECO_ROOT)/synth.v
 SIGNOFF_INPUTS_1.2 := $(GRADE_SRC)/design.json $(if $(filter base,$(VARIANT)),$(RELEASE_1.1_BASE))
+SIGNOFF_INPUTS_1.3 := $(SPARE_SRC)/design.json $(if $(filter base,$(VARIANT)),$(RELEASE_1.2_BASE))
 
 signoff: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/views.done $(SIGNOFF_INPUTS_$(RELEASE))
 	@mkdir -p $(dir $(SIGNOFF_LOG))
@@ -325,18 +361,51 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/patch_sources.py design.json $(RT
 $(GRADE_SRC)/design.json: $(ECO_PATCHES) $(GRADE_PATCHES) scripts/patch_sources.py design.json $(RTL) $(BENCH) $(MODELS)
 	python3 scripts/patch_sources.py --out $(GRADE_SRC) --patch $(ECO_PATCHES) $(GRADE_PATCHES) --sdc constraints/mld_1250_func.sdc
 
-# make bench-800 RELEASE=1.2 runs every test of the bench on the grade's RTL
-# with the core clock at 800 ps, in the simulator, one run a test.
-BENCH_800_DIR := $(BUILD_ROOT)/g1250/bench-800
-BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(GRADE_SRC)/design.json"))["bench"]["plusargs"]))')
+# RELEASE 1.3
+# Release 1.2's sources with the revision field, and the grade's clock in the
+# design description, so that sign-off runs the bench at 800 ps.
+$(SPARE_SRC)/design.json: $(ECO_PATCHES) $(GRADE_PATCHES) $(SPARE_PATCHES) scripts/patch_sources.py design.json $(RTL) $(BENCH) $(MODELS)
+	python3 scripts/patch_sources.py --out $(SPARE_SRC) --patch $(ECO_PATCHES) $(GRADE_PATCHES) $(SPARE_PATCHES) \
+	  --sdc constraints/mld_1250_func.sdc --period clk=0.8
+
+$(SPARE_RTL): $(SPARE_SRC)/design.json
+
+# Release 1.2's finished base, which release 1.3's base keeps the ports, pins
+# and outline of.
+RELEASE_1.2_BASE := $(BUILD_ROOT)/g1250/base/final.def
+
+ifeq ($(RELEASE),1.3)
+$(RELEASE_1.2_BASE):
+	$(MAKE) --no-print-directory RELEASE=1.2 VARIANT=base eco
+
+$(SYNTH_LIKE): FORCE
+	$(MAKE) --no-print-directory RELEASE=1.2 VARIANT=base synth
+endif
+
+# make eq-revision RELEASE=1.3 proves release 1.3's netlist equal to
+# release 1.2's RTL too, so that the revision field changes no function.
+$(LAYOUT_ROOT)/base/eq-revision.pass: $(OUT)/synth.v $(GRADE_SRC)/design.json $(EQUIV_INPUTS)
+	$(EQUIV) $(LAYOUT_ROOT)/base/eq-revision $(OUT)/synth.v $(OUT)/synth/stages $(OUT)/synth/libraries.txt $(GRADE_RTL)
+	touch $@
+
+.PHONY: eq-revision
+eq-revision: $(if $(filter 1.3,$(RELEASE)),$(LAYOUT_ROOT)/base/eq-revision.pass)
+	@test "$(RELEASE)" = 1.3 || { echo "eq-revision needs RELEASE=1.3"; exit 1; }
+
+# make bench-800 RELEASE=1.2 (or 1.3) runs every test of the bench on the
+# release's RTL with the core clock at 800 ps, in the simulator, one run a
+# test.
+BENCH_800_DIR := $(LAYOUT_ROOT)/bench-800
+BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(RELEASE_SRC)/design.json"))["bench"]["plusargs"]))')
 
 .PHONY: bench-800
 
-bench-800: $(GRADE_SRC)/design.json
+bench-800: $(RELEASE_SRC)/design.json
+	@test -n "$(RELEASE_SRC)" || { echo "bench-800 needs RELEASE=1.2 or 1.3"; exit 1; }
 	@mkdir -p $(BENCH_800_DIR)
 	@failed=""; \
 	for test in $(BENCH_TESTS); do \
-	  $(SIM) --seed 1 $(MODELS:%=$(GRADE_SRC)/%) $(GRADE_RTL) $(BENCH:%=$(GRADE_SRC)/%) +test=$$test +seed=1 +period_ns=0.8 \
+	  $(SIM) --seed 1 $(MODELS:%=$(RELEASE_SRC)/%) $(RELEASE_RTL) $(BENCH:%=$(RELEASE_SRC)/%) +test=$$test +seed=1 +period_ns=0.8 \
 	    > $(BENCH_800_DIR)/$$test.log 2>&1 && grep -q '^BENCH PASS' $(BENCH_800_DIR)/$$test.log \
 	    && echo "PASS $$test at 800 ps" || { echo "FAIL $$test at 800 ps"; grep -m3 '^ERROR' $(BENCH_800_DIR)/$$test.log; failed="$$failed $$test"; }; \
 	done; \
@@ -364,7 +433,7 @@ release-1.1-inputs-check:
 $(RELEASE_1.1_BASE):
 	$(MAKE) --no-print-directory RELEASE=1.1 VARIANT=base eco-saturation
 
-# make pins-release RELEASE=1.2 [VARIANT=strip] compares the finished grade
+# make pins-release RELEASE=1.2 (or 1.3) [VARIANT=strip] compares the finished grade
 # revision's pin file with release 1.1's for that revision, row by row: every
 # pin's side, layer, place and size. Its die must equal release 1.1's too.
 pins-release: $(LAYOUT_DIR)/views.done scripts/compare_outline.tcl

@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
 parser.add_argument("--patch", nargs="+", required=True)
 parser.add_argument("--sdc", nargs="+", help="the constraints that the design description names, if not its own")
+parser.add_argument("--period", nargs="+", default=[], metavar="CLOCK=NS",
+                    help="clock periods of the design description, if not its own")
 args = parser.parse_args()
 
 # COPY
@@ -40,5 +42,11 @@ design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
 design["model"] = prefix + design["model"]
 if args.sdc:
     design["flow"]["sdc"] = args.sdc
+for setting in args.period:
+    port, period = setting.split("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if len(clocks) != 1:
+        sys.exit(f"PATCH the design description has no clock {port}")
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
 (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 print(f"PATCH sources in {out}")
