@@ -57,6 +57,15 @@ foreach cell [get_cells -hierarchical *] {
 }
 detailed_placement
 
+# SCAN ENABLE TREE
+# With a planned latency, scan_en gets a tree of even levels once the clock
+# gates, whose test enables are among its loads, stand where they stay.
+# Repair leaves the tree alone. Its delay stage follows the clock tree.
+if {$scan_enable_planned} {
+  source flow/scan_enable.tcl
+  detailed_placement
+}
+
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers. Their clock pins leave the clock net here and are
@@ -197,6 +206,56 @@ estimate_parasitics -placement
 puts "CTS before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# SCAN ENABLE LATENCY
+# scan_en leaves the tester with the clock edge, so every scan-enable pin
+# needs it later than the clock tree's insertion plus hold. The enable's
+# tree is built for slew and fanout and is far quicker, so hold repair used
+# to put the difference back as long chains inside it. With a planned
+# latency, a delay stage at the tree's root brings the worst of those paths
+# to a margin at the fast corner before repair, and repair has nothing to
+# add on them.
+proc enable_hold_slack {} {
+  set slack Inf
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -corner FF -group_path_count 1] {
+    set slack [expr {[$path_end slack] * 1e12}]
+  }
+  return $slack
+}
+
+if {$scan_enable_planned} {
+  set enable_root [[$block findBTerm scan_en] getNet]
+  set pin_box [[$block findBTerm scan_en] getBBox]
+  set pin_location [list [expr {[$pin_box xCenter] / $dbu}] [expr {[$pin_box yCenter] / $dbu}]]
+  set before [enable_hold_slack]
+  insert_buffer -net [get_nets [$enable_root getName]] -buffer_cell $scan_enable_driver_cell -location $pin_location \
+    -buffer_name scan_en_driver -net_name scan_en_driver
+  estimate_parasitics -placement
+  set added 0
+  while {[enable_hold_slack] < $scan_enable_hold_target && $added < $scan_enable_delay_max} {
+    insert_buffer -net [get_nets [$enable_root getName]] -buffer_cell $scan_enable_delay_cell -location $pin_location \
+      -buffer_name scan_en_delay -net_name scan_en_delay
+    estimate_parasitics -placement
+    incr added
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_en_d* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match scan_en_d* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "CTS scan_en delayed by %d %s, worst hold from scan_en at FF %.1f ps before, %.1f ps after, against %.1f ps" \
+          $added $scan_enable_delay_cell $before [enable_hold_slack] $scan_enable_hold_target]
+  if {[enable_hold_slack] < $scan_enable_hold_target} {
+    error "the scan_en delay stage reached $scan_enable_delay_max cells short of its target"
+  }
+}
 
 # REPAIR
 # Setup binds at the slow corner and hold at the fast one. The macro inputs

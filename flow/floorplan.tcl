@@ -14,6 +14,13 @@ if {$variant eq "base"} {
 } else {
   read_verilog $refit_netlist
   link_design $design
+  if {$spares} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
   remove_buffers
   keep_logic_structure
 }

@@ -8,7 +8,8 @@ LAYOUT_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC)
 FLOORPLAN_SCRIPTS := $(LAYOUT_COMMON) flow/floorplan.tcl flow/sizing.tcl flow/pdn.tcl flow/pins.tcl \
   flow/scan_swap.tcl scripts/write_pins.tcl $(LAYOUT_TOOL_TCL)
-PLACE_SCRIPTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/floorplan_figures.tcl
+PLACE_SCRIPTS := $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/floorplan_figures.tcl \
+  $(if $(filter 1,$(MLD_SPARES)),flow/spares.tcl)
 
 ifeq ($(VARIANT),base)
 FLOORPLAN_INPUTS := $(OUT)/synth.v
@@ -21,13 +22,13 @@ endif
 
 # The grade keeps release 1.1's outline, macro row and pins, which are its
 # inputs in flow/release_1.1.
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter $(RELEASE),$(GRADE_RELEASES)),)
 FLOORPLAN_INPUTS += $(GRADE_FIXED_INPUTS)
 endif
 
 # The finished layout of the release: release 1.0 ends with the ECO below,
 # and release 1.1 adds the saturation flag to it.
-release_dir = $(if $(filter 1.0,$(RELEASE)),$(BUILD_ROOT)/$(1),$(if $(filter 1.2,$(RELEASE)),$(BUILD_ROOT)/g1250/$(1),$(BUILD_ROOT)/eco/$(1)))
+release_dir = $(if $(filter 1.0,$(RELEASE)),$(BUILD_ROOT)/$(1),$(if $(filter $(RELEASE),$(GRADE_RELEASES)),$(LAYOUT_ROOT)/$(1),$(BUILD_ROOT)/eco/$(1)))
 LAYOUT_DIR = $(call release_dir,$(VARIANT))
 ECO_OUT = $(BUILD_ROOT)/eco/$(VARIANT)
 
@@ -93,7 +94,8 @@ endef
 
 # The tree and the functional repair come first, then hold in scan shift.
 $(OUT)/cts.inputs: $(OUT)/place.odb FORCE
-	$(call stamp,$(OUT)/place.odb $(STAGE_COMMON) flow/cts.tcl flow/cts_shift.tcl $(SHIFT_SDC),$(TOOL_VERSIONS))
+	$(call stamp,$(OUT)/place.odb $(STAGE_COMMON) flow/cts.tcl flow/cts_shift.tcl $(SHIFT_SDC) \
+	  $(if $(filter 1,$(MLD_SPARES)),flow/scan_enable.tcl),$(TOOL_VERSIONS))
 
 $(OUT)/cts.odb $(OUT)/cts.def &: $(OUT)/cts.inputs
 	$(call run_stage,cts,flow/cts.tcl)
@@ -185,7 +187,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_DIR = $(LAYOUT_DIR)/views
 
-$(LAYOUT_DIR)/views.done: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.gds flow/views.tcl scripts/write_pins.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
+$(LAYOUT_DIR)/views.done: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.gds flow/views.tcl scripts/write_pins.tcl scripts/write_spares.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
 	@mkdir -p $(VIEW_DIR)
 	LAYOUT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_KIND=abstract $(PNR) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }

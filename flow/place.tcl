@@ -12,13 +12,23 @@ set_dont_use $dont_use_cells
 # The base stitches its chains by the places of a first, wire-length
 # driven placement and writes the scan-inserted netlist, which the strip
 # reads in turn.
+# With the spare pool, the spares are created in the base, placed on each
+# revision's grid and fixed after the first placement, and the base's chains
+# take the spare flops in.
 if {$variant eq "base"} {
   global_placement -density $place_density -random_seed $place_seed
+  if {$spares} {
+    source flow/spares.tcl
+  }
   source flow/scan_stitch.tcl
   write_verilog -remove_cells [list $tap_cell] $scan_netlist
   global_placement -timing_driven -virtual_cts -incremental -density $place_density -random_seed $place_seed
 } else {
   global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed
+  if {$spares} {
+    source flow/spares.tcl
+    global_placement -timing_driven -virtual_cts -incremental -density $place_density -random_seed $place_seed
+  }
 }
 
 # REPAIR AND LEGALIZE

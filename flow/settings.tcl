@@ -14,8 +14,16 @@ set grade [expr {[info exists ::env(MLD_GRADE)] ? $::env(MLD_GRADE) : "1125"}]
 if {$grade ni {1125 1250}} {
   error "MLD_GRADE must be 1125 or 1250, not $grade"
 }
+
+# SPARES
+# Release 1.3 (MLD_SPARES=1) is the grade with a spare-cell pool, in a build
+# folder of its own.
+set spares [expr {[info exists ::env(MLD_SPARES)] && $::env(MLD_SPARES) eq "1"}]
+if {$spares && $grade ne "1250"} {
+  error "the spare pool is laid out at the 1.25 GHz grade only"
+}
 if {$grade eq "1250"} {
-  set build_root $build_root/g1250
+  set build_root $build_root/[expr {$spares ? "spare" : "g1250"}]
 }
 set build_dir $build_root/$variant
 set base_dir $build_root/base
@@ -151,6 +159,48 @@ set scan_lockup_cell DLLx1_ASAP7_75t_R
 set scan_tail_clock pclk
 set scan_sync_first_stage {*sync*stage1*}
 set scan_bin_height 5.4
+# Release 1.3 plans the scan_en tree's latency against the clock tree's
+# insertion at the fast corner, with a delay stage at its root.
+set scan_enable_planned $spares
+set scan_enable_levels {
+  BUFx4_ASAP7_75t_R   24 30
+  BUFx8_ASAP7_75t_R   8  0
+  BUFx12f_ASAP7_75t_R 4  0
+  BUFx16f_ASAP7_75t_R 4  0
+  BUFx16f_ASAP7_75t_R 4  0
+  BUFx16f_ASAP7_75t_R 4  0
+}
+set scan_enable_driver_cell BUFx16f_ASAP7_75t_R
+set scan_enable_delay_cell HB4xp67_ASAP7_75t_R
+set scan_enable_delay_max 24
+set scan_enable_hold_target 25.0             ;# worst hold from scan_en at FF before repair, ps
+set scan_enable_slew_max 150.0               ;# ps at SS, at every pin that the enable's tree drives
+
+# SPARE POOL
+# A cluster holds the largest late change whole (a register bit with its
+# read path) and a tie of each value. The band's clusters stand on a grid
+# that keeps every point of the band within spare_reach of one, and each
+# channel and the east column hold one.
+set spare_cluster {
+  SDFHx1_ASAP7_75t_R  1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_R   2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R  2
+  XOR2x1_ASAP7_75t_R  1
+  AO22x1_ASAP7_75t_R  1
+  BUFx2_ASAP7_75t_R   1
+  TIEHIx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+}
+set spare_band_rows 2
+set spare_band_columns 12
+set spare_pclk_flops 2
+set spare_area_max 60.0                      ;# with the revision field, in um2
+set spare_reach 25.0                         ;# Manhattan, to a cluster's middle
+set spare_second_reach 50.0
+set spare_revision_reach 10.0               ;# from each revision tie to the logic it feeds
 
 # CHECKS
 set pin_counts {W 645 E 581 N 66 S 102}

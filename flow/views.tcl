@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source scripts/write_pins.tcl
+source scripts/write_spares.tcl
 source flow/fill.tcl
 
 # HAND-OFF VIEWS
@@ -27,6 +28,9 @@ if {$kind eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_pin_file $view_dir/$design.pins.csv
   write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $view_dir/$design.v
+  if {$spares} {
+    puts "VIEWS $variant [write_spare_file $view_dir/$design.spares.csv] spare and revision cells listed"
+  }
   puts "VIEWS $variant abstract, pins and netlist in $view_dir"
   exit 0
 }

@@ -9,15 +9,18 @@ import numpy
 # COLOURS
 BACKGROUND = 0xffffff
 DIE_FRAME = 0x404040
-SPARE_CELLS = 0xdedacd  # fillers, decaps and taps
+FILL_CELLS = 0xdedacd  # fillers, decaps and taps
 LOGIC_CELLS = 0xb8b09e
 LARGE_MACRO = 0x2f5d8a
 SMALL_MACRO = 0xc0622b
 MACRO_FRAME = 0x101820
 ROUTE_COLOURS = [0xd0301c, 0x16864a, 0x8c1cb8]
 ROUTE_ALPHA = 0.5
+MARKED_CELLS = 0x00a651
+MARK_MARGIN_UM = 1.5
 
-SPARE_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
+FILL_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
+NAME_PROPERTY = 1
 
 
 def read_def(def_file, lef_files):
@@ -36,6 +39,7 @@ def read_def(def_file, lef_files):
     config.produce_labels = False
     config.produce_lef_labels = False
     config.produce_net_names = False
+    config.instance_property_name = NAME_PROPERTY
     options.lefdef_config = config
     layout = db.Layout()
     layout.read(def_file, options)
@@ -72,6 +76,8 @@ def main():
     parser.add_argument("--macros", nargs="+", default=["fakeram_256x128", "fakeram_32x46"],
                         help="macro masters, the large one first")
     parser.add_argument("--routes", nargs="+", default=["M5", "M6", "M7"], help="routing layers to draw")
+    parser.add_argument("--mark", nargs="+", default=[], metavar="PREFIX",
+                        help="instances whose names start so are drawn on top, enlarged, in green")
     args = parser.parse_args()
 
     missing = [path for path in [args.def_file] + args.lef if not os.path.isfile(path)]
@@ -86,16 +92,21 @@ def main():
     # SORT THE INSTANCES
     macros = [db.Region() for _ in args.macros]
     logic = db.Region()
-    spare = db.Region()
+    fill = db.Region()
+    marked = db.Region()
+    margin = round(MARK_MARGIN_UM / layout.dbu)
     for instance in top.each_inst():
         box = instance.bbox(outline)
         if box.empty():
             continue
         name = instance.cell.name
+        instance_name = str(instance.property(NAME_PROPERTY) or "")
+        if args.mark and instance_name.startswith(tuple(args.mark)):
+            marked.insert(box.enlarged(margin, margin))
         if name in args.macros:
             macros[args.macros.index(name)].insert(box)
-        elif name.startswith(SPARE_PREFIXES):
-            spare.insert(box)
+        elif name.startswith(FILL_PREFIXES):
+            fill.insert(box)
         else:
             logic.insert(box)
 
@@ -109,6 +120,8 @@ def main():
 
     counts = {"macros": sum(region.count() for region in macros), "cells": logic.count(),
               "routes": sum(region.count() for region in routes)}
+    if args.mark:
+        counts["marked"] = marked.count()
     empty = [group for group, count in counts.items() if count == 0]
     if empty:
         sys.exit(f"{args.def_file} has nothing to draw for: {' '.join(empty)}")
@@ -117,18 +130,19 @@ def main():
     # One layer per group in a flat layout, later layers drawn on top.
     die = top.bbox()
     base = [("die", db.Region(die), DIE_FRAME, None, 1),
-            ("spare cells", spare.merged(), SPARE_CELLS, SPARE_CELLS, 1),
+            ("fill cells", fill.merged(), FILL_CELLS, FILL_CELLS, 1),
             ("logic cells", logic.merged(), LOGIC_CELLS, LOGIC_CELLS, 1),
             ("large macros", macros[0], MACRO_FRAME, LARGE_MACRO, 1)]
     for region in macros[1:]:
         base.append(("small macros", region, MACRO_FRAME, SMALL_MACRO, 1))
     base.append(("macro frames", sum(macros, db.Region()), MACRO_FRAME, None, 5))
     wires = [(name, region, 0x000000, None, 1) for name, region in zip(args.routes, routes)]
+    marks = [("marked cells", marked.merged(), 0x000000, 0x000000, 1)] if args.mark else []
 
     picture = db.Layout()
     picture.dbu = layout.dbu
     cell = picture.create_cell(top.name)
-    for number, (name, region, _, _, _) in enumerate(base + wires, start=1):
+    for number, (name, region, _, _, _) in enumerate(base + wires + marks, start=1):
         cell.shapes(picture.layer(number, 0, name)).insert(region)
 
     view = lay.LayoutView()
@@ -137,13 +151,13 @@ def main():
     view.set_config("cell-box-visible", "false")
     view.show_layout(picture, False)
     view.clear_layers()
-    for number, (name, _, frame, fill, width) in enumerate(base + wires, start=1):
+    for number, (name, _, frame, fill_colour, width) in enumerate(base + wires + marks, start=1):
         properties = lay.LayerProperties()
         properties.source = f"{number}/0@1"
         properties.name = name
         properties.frame_color = frame
-        properties.fill_color = frame if fill is None else fill
-        properties.dither_pattern = 1 if fill is None else 0
+        properties.fill_color = frame if fill_colour is None else fill_colour
+        properties.dither_pattern = 1 if fill_colour is None else 0
         properties.width = width
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
@@ -159,13 +173,18 @@ def main():
         coverage = 1.0 - render(view, {name}, args.width, height, target)[..., :1] / 255.0
         alpha = ROUTE_ALPHA * coverage
         image = image * (1.0 - alpha) + channels(colour) * alpha
+    # Marked cells go on top of the routes, opaque.
+    if marks:
+        coverage = 1.0 - render(view, {"marked cells"}, args.width, height, target)[..., :1] / 255.0
+        image = image * (1.0 - coverage) + channels(MARKED_CELLS) * coverage
 
     # WRITE
     values = numpy.clip(image + 0.5, 0, 255).astype(numpy.uint32)
     argb = (0xff << 24) | (values[..., 0] << 16) | (values[..., 1] << 8) | values[..., 2]
     header = numpy.array([args.width, height], dtype=numpy.uint32).tobytes()
     lay.PixelBuffer.from_bytes(header + argb.astype(numpy.uint32).tobytes()).write_png(args.out)
-    print(f"PICTURE {args.out}: {args.width} x {height} px")
+    marked_text = f", {marked.count()} marked cells" if args.mark else ""
+    print(f"PICTURE {args.out}: {args.width} x {height} px{marked_text}")
 
 
 if __name__ == "__main__":
