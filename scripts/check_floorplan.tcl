@@ -466,6 +466,198 @@ if {$enable_loads > $scan_enable_fanout_max} {
   pass "scan_en drives $enable_loads pins, the rest through its buffer tree"
 }
 
+# SPARE POOL
+# Release 1.3 only. Every cluster holds the planned mix, fixed, with its
+# gates' inputs on its own ties and their outputs open. Every register of
+# the band has a whole cluster within spare_reach of it and a second within
+# spare_second_reach, and each channel and the east column hold one.
+if {$spares} {
+  set clusters [dict create]
+  set spare_area 0.0
+  set spare_cells 0
+  set loose 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(.+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind index]} continue
+    set master [$inst getMaster]
+    dict lappend clusters $cluster $inst
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr spare_cells
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      incr loose
+    }
+    if {[$master isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && ![string match TIE* [$master getName]] && [llength [$net getITerms]] > 1} {
+          fail "spare $name drives [$net getName]"
+        }
+      } elseif {$net eq "NULL" || ![string match spare_${cluster}_low [$net getName]]} {
+        fail "spare $name has input [[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+      }
+    }
+  }
+  if {$loose > 0} {
+    fail "$loose spare cells are not fixed"
+  }
+
+  # Mix
+  set expected [dict create]
+  foreach {master count} $spare_cluster {
+    dict set expected [string tolower [lindex [split $master _] 0]] $count
+  }
+  set names {}
+  for {set row 0} {$row < $spare_band_rows} {incr row} {
+    for {set column 0} {$column < $spare_band_columns} {incr column} {
+      lappend names [format "b%d_%02d" $row $column]
+    }
+  }
+  set channel_names {}
+  set channel 0
+  foreach entry $sizing(channels) {
+    lappend channel_names [expr {[lindex $entry 0] eq "east" ? "east" : "ch$channel"}]
+    incr channel
+  }
+  set whole {}
+  foreach name [concat $names $channel_names] {
+    set found [dict create]
+    set insts [expr {[dict exists $clusters $name] ? [dict get $clusters $name] : {}}]
+    foreach inst $insts {
+      dict incr found [string tolower [lindex [split [[$inst getMaster] getName] _] 0]]
+    }
+    set short {}
+    dict for {kind count} $expected {
+      set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+      if {$have < $count} {
+        lappend short "$kind $have of $count"
+      }
+    }
+    if {[llength $short] > 0} {
+      fail "spare cluster $name lacks [join $short {, }]"
+      continue
+    }
+    set xs 0
+    set ys 0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend whole $name [expr {$xs / double([llength $insts])}] [expr {$ys / double([llength $insts])}]
+  }
+  set pclk_flops 0
+  foreach cell [all_registers -clock $scan_tail_clock -cells] {
+    if {[string match spare_pclk_* [get_full_name $cell]]} {
+      incr pclk_flops
+    }
+  }
+  if {$pclk_flops != $spare_pclk_flops} {
+    fail "$pclk_flops spare flops on $scan_tail_clock, expected $spare_pclk_flops"
+  }
+  set revision_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match u_regs.u_revision.* [$inst getName]]} {
+      set revision_area [expr {$revision_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+  }
+  set pool_area [expr {$spare_area + $revision_area}]
+  if {[llength $whole] == 3 * ([llength $names] + [llength $channel_names]) && $pclk_flops == $spare_pclk_flops} {
+    pass [format "spare pool of %d whole clusters and %d %s flops, %d cells" [expr {[llength $whole] / 3}] $pclk_flops \
+            $scan_tail_clock $spare_cells]
+  }
+  if {$pool_area > $spare_area_max} {
+    fail [format "spare pool and revision field %.2f um2, above %.1f" $pool_area $spare_area_max]
+  } else {
+    pass [format "spare pool and revision field %.2f um2 (%.2f and %.2f), at most %.1f" $pool_area $spare_area \
+            $revision_area $spare_area_max]
+  }
+
+  # Channels
+  set channel 0
+  foreach entry $sizing(channels) {
+    lassign $entry role start end
+    set inside 0
+    foreach {name x y} $whole {
+      if {$x >= $start * $dbu && $x <= $end * $dbu && $y < $sizing(row_top) * $dbu} {
+        incr inside
+      }
+    }
+    if {$inside == 0} {
+      fail "channel $channel ($role) holds no whole spare cluster"
+    }
+    incr channel
+  }
+  if {$channel > 0} {
+    pass "every channel and the east column hold a whole spare cluster"
+  }
+
+  # Reach
+  set band_bottom [expr {($sizing(row_top) + $macro_halo) * $dbu}]
+  set registers 0
+  set worst_first 0
+  set worst_second 0
+  set far 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $band_bottom} continue
+    incr registers
+    set distances {}
+    foreach {name cluster_x cluster_y} $whole {
+      lappend distances [expr {(abs($x - $cluster_x) + abs($y - $cluster_y)) / $dbu}]
+    }
+    lassign [lsort -real $distances] first second
+    set worst_first [expr {max($worst_first, $first)}]
+    set worst_second [expr {max($worst_second, $second)}]
+    if {$first > $spare_reach || $second > $spare_second_reach} {
+      incr far
+      if {$far <= 5} {
+        puts [format "SPARES %s at %.1f %.1f um: nearest cluster %.1f um, second %.1f um" [$inst getName] \
+                [expr {$x / $dbu}] [expr {$y / $dbu}] $first $second]
+      }
+    }
+  }
+  if {$registers == 0} {
+    fail "no registers found in the band"
+  } elseif {$far > 0} {
+    fail [format "%d of %d band registers lack spares in reach (nearest cluster up to %.1f um, second up to %.1f um)" \
+            $far $registers $worst_first $worst_second]
+  } else {
+    pass [format "spares in reach of all %d band registers: nearest cluster within %.1f um, second within %.1f um" \
+            $registers $worst_first $worst_second]
+  }
+
+  # Revision field
+  set revision_far 0
+  set revision_worst 0
+  foreach inst [$block getInsts] {
+    if {![string match u_regs.u_revision.* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_box [[$load getInst] getBBox]
+        set distance [expr {(abs([$box xMin] - [$load_box xMin]) + abs([$box yMin] - [$load_box yMin])) / $dbu}]
+        set revision_worst [expr {max($revision_worst, $distance)}]
+        if {$distance > $spare_revision_reach} {
+          incr revision_far
+        }
+      }
+    }
+  }
+  if {$revision_far > 0} {
+    fail [format "revision tie cells stand up to %.1f um from the read logic, above %.1f" $revision_worst $spare_revision_reach]
+  } else {
+    pass [format "revision tie cells within %.1f um of the read logic" $revision_worst]
+  }
+}
+
 # VERDICT
 if {$failures > 0} {
   puts "CHECK $variant: $failures failed"

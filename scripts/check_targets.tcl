@@ -91,11 +91,19 @@ judge "SLVT share, scan-inserted netlist" "[percent $share] of $netlist_cells" "
 
 # UTILIZATION
 # The sizing's cell area of the scan-inserted netlist over the rows of this
-# layout, which are the core less macros and halos.
+# layout, which are the core less macros and halos. The spare pool comes in
+# after the sizing, at placement, and is added from the layout.
 set row_area [dict get [region_figures $sizing(row_top)] core rows]
-set utilization_measured [expr {$sizing(cell_area) / $row_area}]
+set cell_area $sizing(cell_area)
+set dbu_area [expr {double([$block getDefUnits]) ** 2}]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set cell_area [expr {$cell_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $dbu_area}]
+  }
+}
+set utilization_measured [expr {$cell_area / $row_area}]
 set target $utilization($variant)
-judge "utilization" [format "%s (%.0f of %.0f um2)" [percent $utilization_measured] $sizing(cell_area) $row_area] \
+judge "utilization" [format "%s (%.0f of %.0f um2)" [percent $utilization_measured] $cell_area $row_area] \
   [format "%s within %s" [percent $target] [percent $utilization_tolerance]] \
   [expr {abs($utilization_measured - $target) <= $utilization_tolerance}]
 

@@ -6,7 +6,7 @@ BENCH_SIM ?= tools/sim_bench.sh
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard models/fakeram_*.sv)
 
-.PHONY: scan-flush xcheck targets pins-compare pins-compare-final pins-compare-views views-readback
+.PHONY: scan-flush xcheck targets scan-enable-tree pins-compare pins-compare-final pins-compare-views views-readback
 
 # SCAN SHIFT
 # make scan-flush [NETLIST=file] shifts zeros, ones and a random pattern
@@ -62,6 +62,24 @@ targets: $(OUT)/place.odb $(LAYOUT_ROOT)/base/scan.v scripts/check_targets.tcl
 	$(PNR) scripts/check_targets.tcl > $(TARGETS_LOG) 2>&1 || status=$$?; \
 	if grep -q '^TARGETS .*: ' $(TARGETS_LOG); then sed -n '/^TARGETS/,$$p' $(TARGETS_LOG); \
 	else tail -20 $(TARGETS_LOG); status=1; fi; \
+	exit $$status
+
+# SCAN ENABLE TREE
+# make scan-enable-tree [TREE_DESIGN=file] reports the levels, latency and
+# slew of the scan_en tree of the finished revision, or of the layout named,
+# and fails on a hold miss from scan_en at FF or a slew above the tree's
+# bound. A routed DEF is extracted, unless TREE_PARASITICS=placement asks
+# for the placement's estimate.
+TREE_DESIGN ?= $(LAYOUT_DIR)/final.def
+
+scan-enable-tree: $(TREE_DESIGN) scripts/scan_enable_tree.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	TREE_DESIGN=$(TREE_DESIGN) TREE_REPORT=$(CHECKS_DIR)/scan_enable_tree-$(VARIANT).rpt $(PNR) scripts/scan_enable_tree.tcl \
+	  > $(CHECKS_DIR)/scan_enable_tree-$(VARIANT).log 2>&1 || status=$$?; \
+	if grep -qE '^(PASS|FAIL)' $(CHECKS_DIR)/scan_enable_tree-$(VARIANT).log; then \
+	  grep -E '^(TREE|PASS|FAIL)' $(CHECKS_DIR)/scan_enable_tree-$(VARIANT).log; \
+	else tail -20 $(CHECKS_DIR)/scan_enable_tree-$(VARIANT).log; status=1; fi; \
 	exit $$status
 
 # PINS OF THE TWO REVISIONS

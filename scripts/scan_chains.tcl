@@ -88,6 +88,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops 0
   set inverters 0
   set lockups 0
+  set spares 0
   set first ""
   set last ""
   set ending ""
@@ -111,6 +112,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict set visited $item $chain
     if {$kind eq "flop"} {
       incr flops
+      if {[string match spare_* [$item getName]]} {
+        incr spares
+      }
       if {$first eq ""} {
         set first [$item getName]
       }
@@ -131,8 +135,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set inverted [expr {($flops + $inverters) % 2}]
   lappend rows [list $chain $flops $inverted $lockups]
-  puts [format "CHAIN %d: %d flops, %d inverters, %d lockup latches, %s to %s" \
-          $chain $flops $inverters $lockups $first $last]
+  puts [format "CHAIN %d: %d flops (%d spare), %d inverters, %d lockup latches, %s to %s" \
+          $chain $flops $spares $inverters $lockups $first $last]
 }
 
 # Every scan flop of the netlist must be on some chain.
