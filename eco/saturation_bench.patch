@@ -169,7 +169,31 @@
  
 --- a/tb/mld_stimulus_pkg.sv
 +++ b/tb/mld_stimulus_pkg.sv
-@@ -89,6 +89,91 @@
+@@ -12,12 +12,14 @@
+   class stimulus;
+     longint unsigned state;
+     int              amplitude;              // bits of I and Q in new frames
++    int              full_scale_percent;     // share of samples at full scale
+     input_beat_t     source_queue [$];
+     logic [63:0]     record_queue [$];
+ 
+     function new();
+       state = 64'h2545_F491_4F6C_DD1D;
+       amplitude = 16;
++      full_scale_percent = 1;
+     endfunction
+ 
+     function void seed(int value);
+@@ -44,7 +46,7 @@
+     function logic [31:0] random_sample(int amplitude_bits);
+       logic [15:0] i;
+       logic [15:0] q;
+-      if (chance(1)) return 32'h8000_8000;
++      if (chance(full_scale_percent)) return 32'h8000_8000;
+       i = 16'($signed(random32()) >>> (32 - amplitude_bits));
+       q = 16'($signed(random32()) >>> (32 - amplitude_bits));
+       return {q, i};
+@@ -89,6 +91,91 @@
        end
      endfunction
  
@@ -263,7 +287,17 @@
        for (int n = 0; n < lines; n++) begin
 --- a/tb/tb_mld.sv
 +++ b/tb/tb_mld.sv
-@@ -124,6 +124,8 @@
+@@ -26,6 +26,9 @@
+   longint pclk_edge = 0;
+   real    last_clk_edge = 0.0;
+   real    last_pclk_edge = 0.0;
++  longint clk_rise_ps = 0;                   // latest rising edge of each clock
++  longint clk_period_ps = 0;
++  longint pclk_rise_ps = 0;
+ 
+   // DUT PORTS
+   logic [127:0] s_axis_tdata = '0;
+@@ -124,6 +127,8 @@
               input_beats, output_beats, out_lines, model.record_count, apb.pushed);
      $display("%0d frames, %0d lines with a clamped step, %0d lines that reused terms",
               model.frame_count, model.clamped_lines, model.reused_lines);
@@ -272,7 +306,41 @@
      $display("longest APB access %0d pclk cycles", apb_longest);
      $display("FIGURE cycles %0d", cycle);
      if (error_count == 0) begin
-@@ -246,9 +248,11 @@
+@@ -136,12 +141,20 @@
+   endtask
+ 
+   // CLOCK GENERATION
++  function automatic longint picoseconds(real time_ns);
++    return longint'(time_ns * 1000.0);
++  endfunction
++
+   task automatic start_clocks();
+     fork
+       forever begin
+         #(clk_period / 2.0);
+         last_clk_edge = $realtime;
+-        if (!clk) cycle++;
++        if (!clk) begin
++          cycle++;
++          clk_period_ps = picoseconds(last_clk_edge) - clk_rise_ps;
++          clk_rise_ps = picoseconds(last_clk_edge);
++        end
+         clk = ~clk;
+       end
+       begin
+@@ -149,7 +162,10 @@
+         forever begin
+           #(PCLK_PERIOD / 2.0);
+           last_pclk_edge = $realtime;
+-          if (!pclk) pclk_edge++;
++          if (!pclk) begin
++            pclk_edge++;
++            pclk_rise_ps = picoseconds(last_pclk_edge);
++          end
+           pclk = ~pclk;
+         end
+       end
+@@ -246,9 +262,11 @@
    // OUTPUT SINK AND PASS-THROUGH SOURCE
    int sink_ready_percent = 100;
    int pass_valid_percent = 70;
@@ -285,7 +353,7 @@
      pt_in_valid = stim.chance(pass_valid_percent);
      for (int w = 0; w < 16; w++) pt_in_data[32 * w +: 32] = stim.random32();
    end
-@@ -267,6 +271,12 @@
+@@ -267,6 +285,12 @@
    logic         held_last = 0;
    logic         held_user = 0;
  
@@ -298,7 +366,7 @@
    int     padding_beats = 0;
    longint padding_end = 0;
    int     padding_low = 0;
-@@ -411,6 +421,7 @@
+@@ -411,6 +435,7 @@
      if (lp_valid && lp_ready === 1'b1) begin
        record_taken = 1;
        last_movement = cycle;
@@ -306,7 +374,7 @@
        model.accept_record_beat(lp_data);
      end
    endfunction
-@@ -423,6 +434,7 @@
+@@ -423,6 +448,7 @@
      bit line_begins;
      string problem;
  
@@ -314,7 +382,7 @@
      if (output_held && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data
                          || m_axis_tlast !== held_last || m_axis_tuser !== held_user)) begin
        fail("output beat changed or withdrawn before m_axis_tready");
-@@ -442,6 +454,10 @@
+@@ -442,6 +468,10 @@
        return;
      end
      if (problem != "") fail(problem);
@@ -325,7 +393,39 @@
  
      if (line_begins) begin
        out_line_first[out_lines] = cycle;
-@@ -513,7 +529,7 @@
+@@ -476,6 +506,31 @@
+     if (!apb_sync2) apb_checks = 1;
+   end
+ 
++  // CORE VIEW OF APB REQUESTS
++  // The APB master raises the copy's input at each setup edge with a nonblocking
++  // assignment, as the bridge's request flop does, so a clk edge in the same time step
++  // sees the old value in both.
++  logic   request_raised = 1'b0;
++  logic   request_sync1 = 1'b0;                // bench copy of the core's request synchronizer
++  logic   request_sync2 = 1'b0;
++  longint request_seen = 0;                    // cycle in which the copy's output rises
++
++  always @(posedge clk) begin
++    if (request_sync1 && !request_sync2) request_seen = cycle;
++    request_sync2 = request_sync1;
++    request_sync1 = request_raised;
++  end
++
++  // Cycle in which the copy will show a request raised at a later pclk edge, from the
++  // clocks' edges in picoseconds. It is -1 where a clk edge falls on that pclk edge or
++  // where the edge is not ahead.
++  function automatic longint request_seen_cycle(longint edge_number);
++    longint since;
++    since = pclk_rise_ps + (edge_number - pclk_edge) * picoseconds(PCLK_PERIOD) - clk_rise_ps;
++    if (clk_period_ps <= 0 || since <= 0 || since % clk_period_ps == 0) return -1;
++    return cycle + since / clk_period_ps + 2;
++  endfunction
++
+   // REGISTER MODEL
+   function automatic logic [31:0] register_mask(int word);
+     case (word)
+@@ -513,7 +568,7 @@
      case (word)
        0:       return 32'h4D4C_4401;
        2:       return LANES << 4;
@@ -334,7 +434,7 @@
        4:       return 0;
        default: return staging[word];
      endcase
-@@ -540,7 +556,7 @@
+@@ -540,7 +595,7 @@
          run_known_zero = !value[0];
          staging[1] = value & 32'h1;
        end
@@ -343,25 +443,27 @@
        4: begin
          committed = staged_settings();
          if (committed.line_samples / 4 + 64 > line_time) line_time = committed.line_samples / 4 + 64;
-@@ -558,6 +574,8 @@
+@@ -558,6 +613,9 @@
      logic [31:0] data;
      longint      setup_edge;
      longint      end_edge;
 +    longint      setup_cycle;                // core cycles counted at those edges
 +    longint      end_cycle;
++    longint      request_seen;               // the core's synchronizer shows the request
      int          core_epoch;
    } apb_result_t;
  
-@@ -630,6 +648,8 @@
+@@ -630,6 +688,9 @@
        result.error = 0;
        result.data = '0;
        result.end_edge = 0;
 +      result.setup_cycle = 0;
 +      result.end_cycle = 0;
++      result.request_seen = 0;
        result.core_epoch = core_reset_epoch;
        psel = 1'b1;
        penable = 1'b0;
-@@ -638,6 +658,7 @@
+@@ -638,12 +699,15 @@
        pwdata = operation.write ? operation.value : stim.random32();
        @(posedge pclk);
        result.setup_edge = pclk_edge;
@@ -369,7 +471,15 @@
        apb_setup_edge = pclk_edge;
        apb_setup_seen = 1;
        if (!presetn) begin
-@@ -653,6 +674,7 @@
+         result.aborted = 1;
+         result.end_edge = pclk_edge;
+       end else begin
++        request_raised <= 1'b1;
++        request_seen = 0;
+         @(negedge pclk);
+         penable = 1'b1;
+         forever begin
+@@ -653,6 +717,7 @@
              result.error = pslverr;
              result.data = prdata;
              result.end_edge = pclk_edge;
@@ -377,7 +487,16 @@
              break;
            end
            if (!presetn) begin
-@@ -747,17 +769,21 @@
+@@ -665,6 +730,8 @@
+             break;
+           end
+         end
++        request_raised <= 1'b0;
++        result.request_seen = request_seen;
+       end
+       @(negedge pclk);
+       psel = 1'b0;
+@@ -747,17 +814,21 @@
    endtask
  
    task automatic clear_errors();
@@ -404,7 +523,7 @@
      end
    endtask
  
-@@ -851,10 +877,11 @@
+@@ -851,10 +922,11 @@
      real lowest;
  
      // 896 outputs at two lanes leave 64 of the 512 cycles of an input line to the
@@ -418,7 +537,7 @@
      configure(s);
      stim.push_records(lines - s.looks + 1, stim.random_range(0, 255));
      stim.push_frame(s, lines);
-@@ -873,6 +900,8 @@
+@@ -873,6 +945,8 @@
      if (in_rate < 4.0) fail($sformatf("input rate %0.4f samples a cycle, below 4", in_rate));
      if (lowest < 1.0) fail($sformatf("output rate %0.4f samples a lane cycle, below 1", lowest));
      finish_test();
@@ -427,7 +546,7 @@
    endtask
  
    // Output count above the full-rate condition: the input is held at line starts.
-@@ -1106,7 +1135,7 @@
+@@ -1106,7 +1180,7 @@
        sequence_number += 3;
        stim.push_frame(s, 3);
        wait_drained();
@@ -436,7 +555,7 @@
        clear_errors();
      end
      finish_test();
-@@ -1128,14 +1157,14 @@
+@@ -1128,14 +1202,14 @@
      stim.push_records(3, 10);
      stim.push_frame(s, 3);
      wait_drained();
@@ -453,7 +572,7 @@
  
      // a skipped number: the line reuses the previous terms
      stim.push_record(stim.random_record(1, 30));
-@@ -1144,7 +1173,7 @@
+@@ -1144,7 +1218,7 @@
      stim.push_record(stim.random_record(0, 34));
      stim.push_frame(s, 5);
      wait_drained();
@@ -462,7 +581,7 @@
      clear_errors();
  
      // an older number is dropped
-@@ -1154,7 +1183,7 @@
+@@ -1154,7 +1228,7 @@
      stim.push_record(stim.random_record(0, 52));
      stim.push_frame(s, 3);
      wait_drained();
@@ -471,7 +590,7 @@
      clear_errors();
  
      // a second beat 0 replaces the first
-@@ -1164,7 +1193,7 @@
+@@ -1164,7 +1238,7 @@
      stim.push_record(r);
      stim.push_frame(s, 2);
      wait_drained();
@@ -480,7 +599,7 @@
      clear_errors();
  
      // a beat 1 without its beat 0 is dropped
-@@ -1173,7 +1202,7 @@
+@@ -1173,7 +1247,7 @@
      stim.push_record(stim.random_record(0, 81));
      stim.push_frame(s, 2);
      wait_drained();
@@ -489,7 +608,7 @@
      clear_errors();
  
      // a beat 1 with another number drops both
-@@ -1183,7 +1212,7 @@
+@@ -1183,7 +1257,7 @@
      stim.push_record(stim.random_record(0, 91));
      stim.push_frame(s, 2);
      wait_drained();
@@ -498,7 +617,7 @@
      clear_errors();
  
      // a lost beat 1: the next record is ahead and waits
-@@ -1192,7 +1221,7 @@
+@@ -1192,7 +1266,7 @@
      stim.push_record(stim.random_record(0, 112));
      stim.push_frame(s, 3);
      wait_drained();
@@ -507,7 +626,7 @@
      clear_errors();
  
      // distances at the limits: 128 behind is dropped, 127 ahead is kept
-@@ -1202,12 +1231,12 @@
+@@ -1202,12 +1276,12 @@
      stim.push_record(stim.random_record(0, 202 + 127));
      stim.push_frame(s, 3);
      wait_drained();
@@ -522,7 +641,7 @@
      clear_errors();
  
      // FIRST inside a frame is kept for the next frame
-@@ -1217,11 +1246,11 @@
+@@ -1217,11 +1291,11 @@
      stim.push_record(stim.random_record(0, 122));
      stim.push_frame(s, 4);
      wait_drained();
@@ -536,7 +655,7 @@
  
      // rst_n alone between the two beats of a record
      r = stim.random_record(1, 130);
-@@ -1244,7 +1273,7 @@
+@@ -1244,7 +1318,7 @@
      set_run(1);
      stim.push_frame(s, 3);
      wait_drained();
@@ -545,7 +664,7 @@
      clear_errors();
  
      // a leftover record after a core reset
-@@ -1259,7 +1288,7 @@
+@@ -1259,7 +1333,7 @@
      set_run(1);
      stim.push_frame(s, 3);
      wait_drained();
@@ -554,7 +673,7 @@
      finish_test();
    endtask
  
-@@ -1280,7 +1309,7 @@
+@@ -1280,7 +1354,7 @@
      stim.push_records(4, 1);
      stim.push_frame(s, 5);
      wait_drained();
@@ -563,7 +682,7 @@
      clear_errors();
  
      // tuser inside a line is ignored
-@@ -1291,7 +1320,7 @@
+@@ -1291,7 +1365,7 @@
      stim.push_line(s, 0);
      stim.push_line(s, 0);
      wait_drained();
@@ -572,7 +691,7 @@
      clear_errors();
  
      // short and long lines
-@@ -1302,7 +1331,7 @@
+@@ -1302,7 +1376,7 @@
      stim.push_line(s, 0, 0, -1, 5);
      stim.push_line(s, 0, 0, 0);
      wait_drained();
@@ -581,7 +700,7 @@
      clear_errors();
  
      // a frame shorter than the window gives no output line
-@@ -1310,7 +1339,7 @@
+@@ -1310,7 +1384,7 @@
      stim.push_records(3, 60);
      stim.push_frame(s, 4);
      wait_drained();
@@ -590,8 +709,24 @@
  
      // CTRL.RUN stops the input at a line boundary
      stim.push_records(5, 80);
-@@ -1414,7 +1443,7 @@
+@@ -1405,16 +1479,23 @@
+     apb_sync();
+ 
+     // one frame with every error: dropped beats, a short line, a clamped step and a dropped record
++    // The samples drawn here depend on how many core cycles the accesses above took, so they
++    // change with the clock ratio. Seven-bit samples and no full-scale ones keep every result
++    // below 18,500, so SATURATION stays clear at any ratio.
+     set_run(1);
++    stim.amplitude = 7;
++    stim.full_scale_percent = 0;
+     stim.push_line(s, 0, 0, 2);
+     stim.push_record(stim.random_record(0, 3));
+     stim.push_records(3, 4);
+     stim.push_line(s, 1);
+     stim.push_line(s, 0, 0, 10);
      stim.push_line(s, 0);
++    stim.amplitude = 8;
++    stim.full_scale_percent = 1;
      wait_drained();
      check_register(12'h008, LANES << 4);
 -    check_errors(4'b1111, "every error");
@@ -599,7 +734,7 @@
      write_register(12'h00C, 32'hFFFF_FFF5);
      check_register(12'h00C, 32'hA);
      write_register(12'h00C, 0);
-@@ -1615,7 +1644,7 @@
+@@ -1615,7 +1696,7 @@
      staging[12] = value;
      check_all_registers(0, 0);
      wait_drained();
@@ -608,7 +743,7 @@
  
      // both together
      stim.push_records(5, 140);
-@@ -1655,6 +1684,389 @@
+@@ -1655,6 +1736,458 @@
      finish_test();
    endtask
  
@@ -620,8 +755,10 @@
 +  typedef longint unsigned column_list_t [$];
 +
 +  localparam bit [ERROR_BITS-1:0] SATURATION_ONLY = ERROR_BITS'(1) << ERROR_SATURATION;
-+  localparam int SWEEP_PERIOD = 111;         // pclk cycles, 1,250 clk cycles at 888 ps
++  localparam int SWEEP_PERIOD = 111;         // pclk cycles from one step's reference edge to the next
 +  localparam int SWEEP_APB_START = 8;        // pclk cycles from a step's reference edge to its read
++  localparam int SWEEP_FIRST_OFFSET = -80;   // core cycles from the read's request to the first release
++  localparam int SWEEP_CLEAR_LAST = SWEEP_APB_START + APB_NORMAL_LIMIT + 3;   // latest setup edge of a clearing write
 +
 +  int probe_sequence = 0;
 +
@@ -689,41 +826,83 @@
 +  endtask
 +
 +  // SWEEP
-+  // Each step holds a line with one clamped result in its buffer and releases its record
-+  // a chosen number of core cycles after a pclk edge of one fixed phase. ERRORS is read
-+  // and then cleared from a fixed later edge, so from step to step the event moves by
-+  // one core cycle against both accesses, and nothing else changes.
++  // Each step holds a line with one clamped result in its buffer, then reads ERRORS and
++  // clears it from fixed pclk edges after a reference edge. The record is released a chosen
++  // number of core cycles before or after the cycle in which the core sees the request of
++  // one of the two accesses, worked out from the clocks before the release. So from step
++  // to step the event moves by one core cycle against that access, at any ratio of the
++  // clocks, and the record, the beat and the accesses keep their places otherwise.
 +  typedef struct {
 +    int     offset;
-+    longint record_start;                    // this and the rest in core cycles from the edge
++    longint record_start;                    // this and the next seven in core cycles from the release
 +    longint presented;                       // tvalid rises in this cycle
 +    longint read_setup;
++    longint read_seen;
 +    longint read_end;
 +    longint clear_setup;
++    longint clear_seen;
 +    longint clear_end;
++    longint read_setup_edge;                 // this and the next three in pclk edges from the reference
++    longint read_end_edge;
++    longint clear_setup_edge;
++    longint clear_end_edge;
 +    bit     read_set;
 +    bit     kept;
 +  } saturation_step_t;
 +
 +  longint sweep_edge = 0;
 +
-+  task automatic saturation_step(settings_t s, column_list_t values, int offset, output saturation_step_t step);
-+    longint reference;
++  // True where no clk edge falls on the read's setup edge or on any edge that the clearing
++  // write can start on: the given one, or while that is 0, any within the APB time limit.
++  function automatic bit edges_apart(longint clear_edge);
++    if (request_seen_cycle(sweep_edge + SWEEP_APB_START + 1) < 0) return 0;
++    if (clear_edge > 0) return request_seen_cycle(sweep_edge + clear_edge) >= 0;
++    for (longint e = sweep_edge + SWEEP_APB_START + 3; e <= sweep_edge + SWEEP_CLEAR_LAST; e++) begin
++      if (request_seen_cycle(e) < 0) return 0;
++    end
++    return 1;
++  endfunction
++
++  // One step, with the record released offset core cycles from the request of the clearing
++  // write where on_clear is set, else of the read. The clearing write starts on clear_edge,
++  // or right after the read where that is 0.
++  task automatic saturation_step(settings_t s, column_list_t values, bit on_clear, int offset,
++                                 longint clear_edge, output saturation_step_t step);
++    longint read_seen;
++    longint clear_seen;
++    longint release_cycle;
 +    int beats_before;
 +    apb_result_t read_result;
 +    apb_result_t clear_result;
 +    logic [31:0] value;
++    string where;
 +
 +    stim.push_columns(s, 0, values);
 +    wait_line_in();
++
++    // A clk edge on a setup edge would leave the core cycle of its request to the order of
++    // events in one time step, so a reference edge is passed over where that can happen.
 +    while (sweep_edge <= pclk_edge + 1) sweep_edge += SWEEP_PERIOD;
++    for (int tries = 0; tries < SWEEP_PERIOD; tries++) begin
++      if (edges_apart(clear_edge)) break;
++      sweep_edge++;
++    end
++    if (!edges_apart(clear_edge)) begin
++      fail($sformatf("sweep at offset %0d: no reference edge up to pclk edge %0d keeps clk edges off the setup edges",
++                     offset, sweep_edge));
++      end_run();
++    end
++    read_seen = request_seen_cycle(sweep_edge + SWEEP_APB_START + 1);
++    clear_seen = (clear_edge > 0) ? request_seen_cycle(sweep_edge + clear_edge) : 0;
++    release_cycle = (on_clear ? clear_seen : read_seen) + offset;
++
 +    wait_pclk_edge(sweep_edge);
-+    reference = cycle;
 +    beats_before = saturated_beats;
 +    stim.push_record(next_record(0));
 +    fork
 +      begin
-+        do @(posedge clk); while (cycle < reference + offset);
++        do @(posedge clk); while (cycle < release_cycle);
++        release_cycle = cycle;
 +        #0.1;
 +        record_hold = 0;
 +      end
@@ -732,6 +911,8 @@
 +        apb.push(12'h00C, 1'b0, 0, EXPECT_OKAY);
 +        apb_sync();
 +        read_result = apb_last;
++        if (clear_edge > 0) wait_pclk_edge(sweep_edge + clear_edge - 1);
++        else clear_seen = request_seen_cycle(pclk_edge + 2);   // the master's setup edge for it
 +        apb.write(12'h00C, SATURATION_ONLY);
 +        apb_sync();
 +        clear_result = apb_last;
@@ -743,17 +924,35 @@
 +    clear_saturation();
 +
 +    step.offset = offset;
-+    step.record_start = record_start_cycle - reference;
-+    step.presented = saturated_beat_cycle - 1 - reference;
-+    step.read_setup = read_result.setup_cycle - reference;
-+    step.read_end = read_result.end_cycle - reference;
-+    step.clear_setup = clear_result.setup_cycle - reference;
-+    step.clear_end = clear_result.end_cycle - reference;
++    step.record_start = record_start_cycle - release_cycle;
++    step.presented = saturated_beat_cycle - 1 - release_cycle;
++    step.read_setup = read_result.setup_cycle - release_cycle;
++    step.read_seen = read_result.request_seen - release_cycle;
++    step.read_end = read_result.end_cycle - release_cycle;
++    step.clear_setup = clear_result.setup_cycle - release_cycle;
++    step.clear_seen = clear_result.request_seen - release_cycle;
++    step.clear_end = clear_result.end_cycle - release_cycle;
++    step.read_setup_edge = read_result.setup_edge - sweep_edge;
++    step.read_end_edge = read_result.end_edge - sweep_edge;
++    step.clear_setup_edge = clear_result.setup_edge - sweep_edge;
++    step.clear_end_edge = clear_result.end_edge - sweep_edge;
 +    step.read_set = read_result.data[ERROR_SATURATION];
 +    step.kept = value[ERROR_SATURATION];
-+    $display("sweep: offset %0d, record %0d, clamped beat %0d, read %0d to %0d gives %b, clear %0d to %0d leaves %b",
-+             offset, step.record_start, step.presented, step.read_setup, step.read_end, step.read_set,
-+             step.clear_setup, step.clear_end, step.kept);
++    where = on_clear ? "clearing write" : "read";
++    $display("sweep: %0s offset %0d, record %0d, beat %0d, read %0d to %0d seen %0d gives %b, clear %0d to %0d seen %0d leaves %b",
++             where, offset, step.record_start, step.presented, step.read_setup, step.read_end, step.read_seen,
++             step.read_set, step.clear_setup, step.clear_end, step.clear_seen, step.kept);
++
++    // The copy of the synchronizer showed each request in the cycle worked out for it, and
++    // the record left its hold at the offset asked for.
++    if (read_result.request_seen != read_seen || clear_result.request_seen != clear_seen) begin
++      fail($sformatf("sweep at offset %0d: requests seen in cycles %0d and %0d, worked out as %0d and %0d", offset,
++                     read_result.request_seen, clear_result.request_seen, read_seen, clear_seen));
++    end
++    if ((on_clear ? step.clear_seen : step.read_seen) != -offset) begin
++      fail($sformatf("sweep at offset %0d: the record was released at offset %0d from the %0s's request",
++                     offset, -(on_clear ? step.clear_seen : step.read_seen), where));
++    end
 +
 +    // The bit is set once the beat is presented, and can't be set before the record arrives.
 +    if (saturated_beats != beats_before + 1) begin
@@ -776,16 +975,19 @@
 +    end
 +  endtask
 +
++  // The record and the beat keep their core cycles from the release, the accesses their
++  // pclk edges, and the core sees each request as many core cycles after its setup edge.
 +  function automatic bit same_timing(saturation_step_t step, saturation_step_t first);
-+    return step.record_start - step.offset == first.record_start - first.offset
-+        && step.presented - step.offset == first.presented - first.offset
-+        && step.read_setup == first.read_setup && step.read_end == first.read_end
-+        && step.clear_setup == first.clear_setup && step.clear_end == first.clear_end;
++    return step.record_start == first.record_start && step.presented == first.presented
++        && step.read_setup_edge == first.read_setup_edge && step.read_end_edge == first.read_end_edge
++        && step.clear_setup_edge == first.clear_setup_edge && step.clear_end_edge == first.clear_end_edge
++        && step.read_seen - step.read_setup == first.read_seen - first.read_setup
++        && step.clear_seen - step.clear_setup == first.clear_seen - first.clear_setup;
 +  endfunction
 +
-+  task automatic timed_saturation_step(settings_t s, column_list_t values, int offset, saturation_step_t first,
-+                                  output saturation_step_t step);
-+    saturation_step(s, values, offset, step);
++  task automatic timed_saturation_step(settings_t s, column_list_t values, bit on_clear, int offset,
++                                       saturation_step_t first, output saturation_step_t step);
++    saturation_step(s, values, on_clear, offset, first.clear_setup_edge, step);
 +    if (!same_timing(step, first)) begin
 +      fail($sformatf("sweep at offset %0d: the record, the beat or the accesses moved against the first step",
 +                     offset));
@@ -807,9 +1009,9 @@
 +    values = quiet_columns(columns);
 +    values[1] = 65536;
 +    sweep_edge = pclk_edge;
-+    saturation_step(s, values, 1, first);
-+    delay = first.presented - first.offset;
-+    arrival = first.record_start - first.offset;
++    saturation_step(s, values, 0, SWEEP_FIRST_OFFSET, 0, first);
++    delay = first.presented;
++    arrival = first.record_start;
 +    if (first.presented > first.read_setup) begin
 +      fail($sformatf("sweep: the clamped beat came %0d cycles after its record, too late for the first read",
 +                     first.presented - first.record_start));
@@ -817,32 +1019,34 @@
 +    end
 +
 +    // the read at the latency bound, and one cycle later
-+    offset = first.read_setup - delay;
-+    timed_saturation_step(s, values, offset, first, step);
-+    timed_saturation_step(s, values, offset + 1, first, step);
++    offset = first.read_setup - first.read_seen - delay;
++    timed_saturation_step(s, values, 0, offset, first, step);
++    timed_saturation_step(s, values, 0, offset + 1, first, step);
 +
-+    // the clearing write: surely after the event, surely before it, and between
-+    cleared = first.clear_setup - delay;
-+    kept = first.clear_end - arrival;
-+    timed_saturation_step(s, values, cleared, first, step);
-+    timed_saturation_step(s, values, kept, first, step);
++    // The clearing write: surely after the event, surely before it, and between. The write
++    // ends on a pclk edge, which lies one core cycle later against the core's view of its
++    // request at some ratios of the clocks, so the kept step has one cycle in hand.
++    cleared = first.clear_setup - first.clear_seen - delay;
++    kept = first.clear_end - first.clear_seen + 1 - arrival;
++    timed_saturation_step(s, values, 1, cleared, first, step);
++    timed_saturation_step(s, values, 1, kept, first, step);
 +    if (step.kept != 1) return;
 +    while (kept - cleared > 1) begin
 +      offset = (cleared + kept) / 2;
-+      timed_saturation_step(s, values, offset, first, step);
++      timed_saturation_step(s, values, 1, offset, first, step);
 +      if (step.kept) kept = offset;
 +      else cleared = offset;
 +    end
 +
 +    // two steps either side, and the pair again
 +    for (offset = cleared - 2; offset <= kept + 2; offset++) begin
-+      timed_saturation_step(s, values, offset, first, step);
++      timed_saturation_step(s, values, 1, offset, first, step);
 +      if (step.kept != (offset >= kept)) begin
 +        fail($sformatf("sweep at offset %0d: the bit is %0s, against the steps before", offset,
 +                       step.kept ? "kept" : "cleared"));
 +      end
 +    end
-+    $display("sweep: the clearing write wins at offset %0d and the bit stays set at %0d, one core cycle later",
++    $display("sweep: against the clearing write's request, the write wins at offset %0d and the bit stays set at %0d",
 +             cleared, kept);
 +  endtask
 +
@@ -998,7 +1202,7 @@
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1678,6 +2090,7 @@
+@@ -1678,6 +2211,7 @@
        "registers":     test_registers();
        "reset_sweep":   test_reset_sweep();
        "resets":        test_resets();
