@@ -32,3 +32,7 @@ check-tools:
 	exit $$missing
 
 .PHONY: check-tools
+
+# SYNTH_LIKE_CHECK LOG fails unless synthesis built every operator as the
+# earlier release's choices file tells.
+SYNTH_LIKE_CHECK = grep -qE 'FLOW-063\] ([0-9]+) of \1 operators are built as the file'
