@@ -116,6 +116,7 @@ $(OUT)/synth.inputs: $(SYNTH_RTL) $(SYNTH_LIKE) FORCE
 $(OUT)/synth.v: $(OUT)/synth.inputs
 	rm -rf $(OUT)/synth
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTH) $(OUT) $(SYNTH_RTL) > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
+	$(if $(SYNTH_LIKE),@$(SYNTH_LIKE_CHECK) $(OUT)/synth.log || { echo "synthesis built some operators unlike release 1.2"; rm -f $@; exit 1; })
 	@grep -E 'FLOW-040' $(OUT)/synth.log
 	@cat $(OUT)/synth/vt.txt
 
@@ -319,8 +320,9 @@ SIGNOFF_OWN += release-1.1-inputs-check
 endif
 endif
 # Release 1.3 plans the scan_en tree's latency, and its check judges it.
+# The revision field is proved to change by metal alone.
 ifeq ($(RELEASE),1.3)
-SIGNOFF_OWN += scan-enable-tree
+SIGNOFF_OWN += scan-enable-tree revision-swap
 endif
 
 SIGNOFF_INPUTS_1.1 := $(ECO_SRC)/design.json $(ECO_ROOT)/synth.v
@@ -391,6 +393,31 @@ $(LAYOUT_ROOT)/base/eq-revision.pass: $(OUT)/synth.v $(GRADE_SRC)/design.json $(
 .PHONY: eq-revision
 eq-revision: $(if $(filter 1.3,$(RELEASE)),$(LAYOUT_ROOT)/base/eq-revision.pass)
 	@test "$(RELEASE)" = 1.3 || { echo "eq-revision needs RELEASE=1.3"; exit 1; }
+
+# make revision-swap RELEASE=1.3 [VARIANT=strip] moves revision bits to the
+# other tie cell of their pair in a copy of the finished netlist, as a
+# metal-only change would, and proves the copy equal to the RTL with the
+# revision byte changed to match: all eight bits (0xFE), and bit 1 alone
+# (0x03). The changed RTL is synthesized first for the proof's hints, since
+# the hints of the unchanged RTL left the proof without an answer.
+REVISION_MASKS := ff 02
+
+.PHONY: revision-swap
+revision-swap: $(LAYOUT_DIR)/eco.done $(SPARE_SRC)/design.json scripts/swap_revision.py $(EQUIV_INPUTS)
+	@test "$(RELEASE)" = 1.3 || { echo "revision-swap needs RELEASE=1.3"; exit 1; }
+	@failed=""; \
+	for mask in $(REVISION_MASKS); do \
+	  dir=$(LAYOUT_DIR)/revision-$$mask; rm -rf $$dir; mkdir -p $$dir; \
+	  python3 scripts/swap_revision.py --netlist $(LAYOUT_DIR)/final.v --mask $$mask --out $$dir/final.v \
+	    --sources $(SPARE_SRC) --sources-out $$dir/src || { failed="$$failed $$mask"; continue; }; \
+	  SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTH) $$dir/hints $(subst $(SPARE_SRC),$$dir/src,$(SPARE_RTL)) \
+	    > $$dir/hints.log 2>&1 || { tail -5 $$dir/hints.log; failed="$$failed $$mask"; continue; }; \
+	  if $(EQUIV) $$dir/eq $$dir/final.v $$dir/hints/synth/stages $$dir/hints/synth/libraries.txt \
+	    $(subst $(SPARE_SRC),$$dir/src,$(SPARE_RTL)) > $$dir/eq.log 2>&1; then \
+	    echo "REVISION mask $$mask: moved netlist equal to the RTL with the changed revision"; \
+	  else tail -5 $$dir/eq.log; echo "REVISION mask $$mask: FAIL"; failed="$$failed $$mask"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "revision-swap $(VARIANT): failed:$$failed"; exit 1; fi
 
 # make bench-800 RELEASE=1.2 (or 1.3) runs every test of the bench on the
 # release's RTL with the core clock at 800 ps, in the simulator, one run a

@@ -218,12 +218,17 @@ report_worst_slack -min -digits 1
 proc enable_hold_slack {} {
   set slack Inf
   foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -corner FF -group_path_count 1] {
-    set slack [expr {[$path_end slack] * 1e12}]
+    set slack [expr {min($slack, [$path_end slack] * 1e12)}]
   }
   return $slack
 }
 
+# The tester drives the enable from the clocks' source edges, so it is
+# timed here from a launch at 0 ps at the pin on each clock, not from the
+# mean clock arrival that the port budgets count from.
 if {$scan_enable_planned} {
+  set_input_delay 0 -min -clock [get_clocks clk] [get_ports scan_en]
+  set_input_delay 0 -min -clock [get_clocks pclk] -add_delay [get_ports scan_en]
   set enable_root [[$block findBTerm scan_en] getNet]
   set pin_box [[$block findBTerm scan_en] getBBox]
   set pin_location [list [expr {[$pin_box xCenter] / $dbu}] [expr {[$pin_box yCenter] / $dbu}]]

@@ -194,11 +194,11 @@ set spare_cluster {
   TIEHIx1_ASAP7_75t_R 1
   TIELOx1_ASAP7_75t_R 1
 }
-set spare_band_rows 2
-set spare_band_columns 12
+set spare_band_rows 3
+set spare_band_columns 9
 set spare_pclk_flops 2
 set spare_area_max 60.0                      ;# with the revision field, in um2
-set spare_reach 25.0                         ;# Manhattan, to a cluster's middle
+set spare_reach 25.0                         ;# Manhattan, to the far corner of a cluster's box
 set spare_second_reach 50.0
 set spare_revision_reach 10.0               ;# from each revision tie to the logic it feeds
 

@@ -470,7 +470,8 @@ if {$enable_loads > $scan_enable_fanout_max} {
 # Release 1.3 only. Every cluster holds the planned mix, fixed, with its
 # gates' inputs on its own ties and their outputs open. Every register of
 # the band has a whole cluster within spare_reach of it and a second within
-# spare_second_reach, and each channel and the east column hold one.
+# spare_second_reach, each measured to the far corner of the cluster's box,
+# and each channel and the east column hold one.
 if {$spares} {
   set clusters [dict create]
   set spare_area 0.0
@@ -538,14 +539,11 @@ if {$spares} {
       fail "spare cluster $name lacks [join $short {, }]"
       continue
     }
-    set xs 0
-    set ys 0
-    foreach inst $insts {
-      set box [$inst getBBox]
-      incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    lappend whole $name [expr {$xs / double([llength $insts])}] [expr {$ys / double([llength $insts])}]
+    set boxes [lmap inst $insts {$inst getBBox}]
+    lappend whole $name [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+                              [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+                              [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+                              [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
   }
   set pclk_flops 0
   foreach cell [all_registers -clock $scan_tail_clock -cells] {
@@ -563,8 +561,8 @@ if {$spares} {
     }
   }
   set pool_area [expr {$spare_area + $revision_area}]
-  if {[llength $whole] == 3 * ([llength $names] + [llength $channel_names]) && $pclk_flops == $spare_pclk_flops} {
-    pass [format "spare pool of %d whole clusters and %d %s flops, %d cells" [expr {[llength $whole] / 3}] $pclk_flops \
+  if {[llength $whole] == 2 * ([llength $names] + [llength $channel_names]) && $pclk_flops == $spare_pclk_flops} {
+    pass [format "spare pool of %d whole clusters and %d %s flops, %d cells" [expr {[llength $whole] / 2}] $pclk_flops \
             $scan_tail_clock $spare_cells]
   }
   if {$pool_area > $spare_area_max} {
@@ -579,8 +577,9 @@ if {$spares} {
   foreach entry $sizing(channels) {
     lassign $entry role start end
     set inside 0
-    foreach {name x y} $whole {
-      if {$x >= $start * $dbu && $x <= $end * $dbu && $y < $sizing(row_top) * $dbu} {
+    foreach {name box} $whole {
+      lassign $box x_min y_min x_max y_max
+      if {$x_min >= $start * $dbu && $x_max <= $end * $dbu && $y_max < $sizing(row_top) * $dbu} {
         incr inside
       }
     }
@@ -608,8 +607,9 @@ if {$spares} {
     if {$y < $band_bottom} continue
     incr registers
     set distances {}
-    foreach {name cluster_x cluster_y} $whole {
-      lappend distances [expr {(abs($x - $cluster_x) + abs($y - $cluster_y)) / $dbu}]
+    foreach {name box} $whole {
+      lassign $box x_min y_min x_max y_max
+      lappend distances [expr {(max(abs($x - $x_min), abs($x - $x_max)) + max(abs($y - $y_min), abs($y - $y_max))) / $dbu}]
     }
     lassign [lsort -real $distances] first second
     set worst_first [expr {max($worst_first, $first)}]

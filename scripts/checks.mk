@@ -67,19 +67,23 @@ targets: $(OUT)/place.odb $(LAYOUT_ROOT)/base/scan.v scripts/check_targets.tcl
 # SCAN ENABLE TREE
 # make scan-enable-tree [TREE_DESIGN=file] reports the levels, latency and
 # slew of the scan_en tree of the finished revision, or of the layout named,
-# and fails on a hold miss from scan_en at FF or a slew above the tree's
-# bound. A routed DEF is extracted, unless TREE_PARASITICS=placement asks
-# for the placement's estimate.
+# and its hold at FF and setup in scan shift at SS, each in a session of its
+# own. It fails on a miss, a slew above the tree's bound, or a load that is
+# not timed. A routed DEF is extracted, unless TREE_PARASITICS=placement
+# asks for the placement's estimate.
 TREE_DESIGN ?= $(LAYOUT_DIR)/final.def
+TREE_REPORT = $(CHECKS_DIR)/scan_enable_tree-$(VARIANT)
 
 scan-enable-tree: $(TREE_DESIGN) scripts/scan_enable_tree.tcl
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	TREE_DESIGN=$(TREE_DESIGN) TREE_REPORT=$(CHECKS_DIR)/scan_enable_tree-$(VARIANT).rpt $(PNR) scripts/scan_enable_tree.tcl \
-	  > $(CHECKS_DIR)/scan_enable_tree-$(VARIANT).log 2>&1 || status=$$?; \
-	if grep -qE '^(PASS|FAIL)' $(CHECKS_DIR)/scan_enable_tree-$(VARIANT).log; then \
-	  grep -E '^(TREE|PASS|FAIL)' $(CHECKS_DIR)/scan_enable_tree-$(VARIANT).log; \
-	else tail -20 $(CHECKS_DIR)/scan_enable_tree-$(VARIANT).log; status=1; fi; \
+	for session in hold setup; do \
+	  log=$(TREE_REPORT)-$$session.log; \
+	  TREE_CHECK=$$session TREE_DESIGN=$(TREE_DESIGN) TREE_REPORT=$(TREE_REPORT) $(PNR) scripts/scan_enable_tree.tcl \
+	    > $$log 2>&1 || status=1; \
+	  if grep -qE '^(PASS|FAIL)' $$log; then grep -E '^(TREE|PASS|FAIL)' $$log; \
+	  else tail -20 $$log; status=1; fi; \
+	done; \
 	exit $$status
 
 # PINS OF THE TWO REVISIONS

@@ -10,7 +10,8 @@ proc overlap_area {a b} {
 
 # Cell area over row area, for the whole core and for the band above the
 # macro row and the row itself. Rows are the core less macros and halos.
-# Tap and end cells count as room taken, not as cells.
+# Tap and end cells, and the fill and decap cells of a finished layout,
+# count as room taken, not as cells.
 proc region_figures {row_top} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDefUnits])}]
@@ -36,7 +37,9 @@ proc region_figures {row_top} {
     if {[$master isBlock] || ![$inst isPlaced]} continue
     set rect [$inst getBBox]
     set box [list [expr {[$rect xMin] / $dbu}] [expr {[$rect yMin] / $dbu}] [expr {[$rect xMax] / $dbu}] [expr {[$rect yMax] / $dbu}]]
-    set kind [expr {[string match "CORE_WELLTAP*" [$master getType]] || [string match "ENDCAP*" [$master getType]] ? "taps" : "cells"}]
+    set room [expr {[string match "CORE_WELLTAP*" [$master getType]] || [string match "ENDCAP*" [$master getType]] || \
+                    [string match "CORE_SPACER*" [$master getType]] || [regexp {^(FILLER|DECAP)} [$master getName]]}]
+    set kind [expr {$room ? "taps" : "cells"}]
     dict for {name region} $regions {
       set ${kind}($name) [expr {[set ${kind}($name)] + [overlap_area $box $region]}]
     }

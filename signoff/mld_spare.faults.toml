@@ -84,3 +84,13 @@ build = "tclsh tests/faults/weaken_enable_tree.tcl build/spare/base/cts.def"
 command = "TREE_DESIGN=build/spare/base/cts.def TREE_PARASITICS=placement make -o build/spare/base/cts.def scan-enable-tree RELEASE=1.3"
 says = "FAIL scan_en slew"
 needs = ["build/spare/base/cts.def"]
+
+# REVISION FIELD
+# Bit 1 moved ahead of the check, so the moved netlist no longer matches
+# the RTL with its revision changed.
+[[fault]]
+name = "revision_bit_moved"
+build = "python3 scripts/swap_revision.py --netlist build/spare/base/final.v --mask 02 --out build/spare/base/final.v"
+command = "make -o build/spare/base/eco.done revision-swap RELEASE=1.3"
+says = "REVISION mask ff: FAIL"
+needs = ["build/spare/base/final.v", "build/g1250/base/synth/choices.txt"]
