@@ -296,10 +296,11 @@ and the integration notes, apart from their writing.
        and crossing tests at 800 ps is never simulated.
      - low
      - Run every test of the bench at 800 ps as well.
-     - ``make bench-800``: 10 of 12 runs pass at 800 ps. ``test=registers``
-       and ``test=saturation`` fail on their own timing assumptions (listed
-       in the README); the design agrees with the model at every register
-       read
+     - ``make bench-800``: 10 of 12 runs passed at 800 ps in release 1.2.
+       ``test=registers`` and ``test=saturation`` failed on their own timing
+       assumptions; the design agreed with the model at every register read.
+       Both tests were made independent of the clock ratio (run r24), and
+       all 12 pass; release 1.3's sign-off runs every test at 800 ps
    * - GR9
      - The strip's sign-off compares logic and pin order with the grade
        base only, and the limits allow any height from 136.3 to 142.6 um.
@@ -315,3 +316,77 @@ and the integration notes, apart from their writing.
      - None. The core loads the word two core cycles after it samples the
        request, and the reverse direction has a ``pclk`` period.
      - Sign-off ``constrained`` and ``crossings``; ``test=resets``
+
+Spare cells review
+------------------
+
+The plan of release 1.3 was reviewed with the requirements, the grade's
+limits and release 1.2's layouts before work on it began. Every finding
+stands and is covered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The strip stands at 55.54% before spares (7,739 um2 of cells in
+       13,934 um2 of rows), so 56% leaves 64 um2. 35 clusters of 14 cells
+       with two ``SDFHx1`` each take 56 um2 and 40 take 64 um2, before the
+       revision field.
+     - high
+     - Pool and revision field at most 60 um2, derived from the cell mix in
+       the floorplan notes; one flop a cluster.
+     - Floorplan check: the pool's area (48.32 um2) against 60 um2, and the
+       strip's scan-inserted netlist (55.89%) against 56%, with a planted
+       fault for each (a doubled pool fails the strip at 56.2%)
+   * - S2
+     - Two register-bit changes need about 20 cells. A register at the
+       south end of channel 0 is about 80 um from the band, so only its own
+       channel's cluster is in reach, and 20-cell clusters everywhere put
+       the strip at 56.06%.
+     - high
+     - Reach by region: in the band one whole cluster within 25 um and a
+       second within 50 um; one whole cluster in each channel.
+     - Floorplan check in both revisions: the mix of every cluster, a whole
+       cluster in each channel and the east column, and the reach of every
+       band register (planted faults: a swapped spare gate, a lowered grid
+       row)
+   * - S3
+     - The ``pclk`` domain had no spare flop. A state bit in the APB
+       bridge would take a ``clk`` spare, an unsynchronized crossing, or a
+       ``clk`` spare moved to ``pclk`` in metal inside a ``clk`` part of a
+       chain, which misses shift hold by the ``clk`` insertion at FF.
+     - medium
+     - Two spare scan flops on ``pclk`` beside the bridge, on chain 7's
+       ``pclk`` part behind its lockup latch.
+     - Scan flush through every chain of both netlists (a cut spare chain
+       fails it); floorplan check counts the ``pclk`` spares and that chain
+       7's ``pclk`` flops follow its latch; sign-off ``crossings``
+   * - S4
+     - With ``scan_en`` launched at 0 ps, every scan-enable pin needs it
+       after the ``clk`` insertion plus hold, about 150 to 170 ps at FF. A
+       tree for slew and fanout is quicker at its near pins, and repair puts
+       the delay back as chains (release 1.2's strip: 31 levels, 575 cells).
+     - medium
+     - A planned tree of even levels under ``dont_touch``, with a delay
+       stage at the root sized from the clock tree's FF insertion, and its
+       slew checked at SS.
+     - ``make scan-enable-tree`` on both finished revisions (levels,
+       latency, hold at FF, slew at SS), with a planted fault. Sign-off
+       holds ``scan_en`` by case analysis in both modes, so its paths are
+       timed only by the flow and this check.
+   * - S5
+     - The re-fit reads the base's final netlist with no fixed status or
+       ``dont_touch``, removes buffers and places afresh, so tie-only spares
+       are pulled onto their ties and spare buffers may go. ``[frozen]``
+       logic lets buffers differ, so nothing would catch it.
+     - medium
+     - Mark the spares before buffer removal, and place and fix them on the
+       strip's own grid.
+     - Floorplan check of the strip: 30 whole clusters with their buffers,
+       fixed, in reach; planted fault on the strip's layout

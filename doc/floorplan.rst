@@ -358,3 +358,172 @@ repair of slew, capacitance and fanout and by legalization. Signals are
 routed on M2 to M7 and clocks on M4 to M7. Timing at this stage uses the
 functional constraints at SS with the scan flops, clock gates, 5% OCV and
 the uncertainties in, and ideal clocks.
+
+Spare pool (release 1.3)
+------------------------
+
+The pool's budget follows from the strip. Before spares its scan-inserted
+netlist fills 7,739 um2 of the strip's 13,934 um2 of rows, 55.54%, and the
+strip may stand at 56.0% at most, so pool and revision field together may
+take 64 um2. We keep 60 um2 of that and leave the rest to rounding and to a
+later netlist.
+
+A cluster holds the largest change whole, one register bit with its read
+path, so it has one scan flop and ten gates, and a tie of each value. Its
+area is the sum of its cells at a row height of 0.27 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Width (um)
+     - Area (um2)
+   * - ``SDFHx1``
+     - 1.350
+     - 0.365
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 x 0.540
+     - 0.292
+   * - 2 ``INVx1``
+     - 2 x 0.162
+     - 0.087
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``
+     - 4 x 0.324
+     - 0.350
+   * - ``XOR2x1``
+     - 0.648
+     - 0.175
+   * - ``AO22x1``
+     - 0.486
+     - 0.131
+   * - ``BUFx2``
+     - 0.270
+     - 0.073
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 2 x 0.162
+     - 0.087
+   * - Cluster
+     - 5.778
+     - 1.560
+
+The flop is about a quarter of a cluster's area, so a second flop in each
+cluster would have cost 11 um2. The ``pclk`` pair (two ``SDFHx1``, a
+``TIEHIx1`` and a ``TIELOx1``) takes 0.817 um2 and the revision field's 16
+tie cells 0.700 um2. With ``n`` clusters the pool and field take
+``1.560 n + 1.517`` um2, so the budget allows 37 clusters.
+
+The band's clusters stand on a grid of ``r`` rows and ``c`` columns, each at
+the middle of its cell of the band. A point of the band then lies at most
+``W / 2c + H / 2r`` from the nearest grid point (Manhattan), where ``W`` =
+227.0 um is the band's width and ``H`` its height. A change must reach the
+cluster's far cells too, so the reach is measured to the far corner of the
+cluster's box, about 3.1 by 0.54 um, which adds up to 1.8 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Clusters
+     - Worst reach to the grid point, base (H = 56.4 um)
+     - Strip (H = 50.2 um)
+   * - 2 x 12
+     - 24
+     - 23.6 um
+     - 22.0 um
+   * - 2 x 14
+     - 28
+     - 22.2 um
+     - 20.7 um
+   * - 3 x 9
+     - 27
+     - 22.0 um
+     - 21.0 um
+
+We take 3 x 9 in both revisions. With the box it keeps about 1 um in hand
+in the base, and every point has a second cluster within 41 um. 2 x 12
+would reach 25.4 um to a far corner. Each revision draws the grid over its
+own band, from the row's top plus a halo (85.58 um) to the core's top
+(142.02 um in the base, 135.81 um in the strip), so the strip's grid rows
+stand at 93.9, 110.7 and 127.4 um against 95.0, 113.8 and 132.6 um in the
+base. The five channels and the east column take one cluster each at their
+middle, at half the row's height (42.3 um). That makes 33 clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+   * - 33 clusters
+     - 462
+     - 51.48
+   * - ``pclk`` pair
+     - 4
+     - 0.82
+   * - Revision field
+     - 16
+     - 0.70
+   * - Total
+     - 482
+     - 53.00
+
+The pool brings the strip's scan-inserted netlist to 7,792 um2, 55.92% of
+its rows, and the base's to 50.78%. That holds only with release 1.3
+synthesized like release 1.2: built alone, its netlist came out 126 um2
+larger, which would put the strip at 56.8%. Synthesis stops when it builds
+any operator unlike release 1.2, and the floorplan check fails a strip
+above 56%.
+
+A cluster is laid in two rows of 3.1 and 2.7 um, so that it fits a
+channel (4.5 to 5.4 um of rows between halos). Each row goes where the free run nearest to
+the grid point lies, clear of taps, end caps and other fixed cells. The
+revision field's pairs go beside the gates that their bits feed, and the
+``pclk`` pair at the middle of the bridge's flops. The floorplan check
+counts each cluster's mix, the pool's area and the ``pclk`` flops, finds a
+whole cluster in each channel, and measures the reach of every band
+register in both revisions.
+
+Scan-enable tree (release 1.3)
+------------------------------
+
+The tester drives ``scan_en`` from the clocks' source edges. A scan-enable
+pin therefore needs the enable to change after its own clock edge arrives,
+plus hold and uncertainty, and at FF the clock tree's insertion is 82 to
+172 ps in the base. The tree is built in even levels from 10,911 loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Loads each
+     - Base buffers
+   * - 1 (leaves)
+     - ``BUFx4``
+     - at most 24, within 30 um
+     - 553
+   * - 2
+     - ``BUFx8``
+     - 8
+     - 105
+   * - 3
+     - ``BUFx12f``
+     - 4
+     - 32
+   * - 4 to 6
+     - ``BUFx16f``
+     - 4
+     - 11
+   * - driver at the pin
+     - ``BUFx16f``
+     - 1
+     - 1
+
+Timed from a launch at 0 ps at the pin, the tree alone left the worst
+hold at FF at 24.9 ps on the placement's estimate in the base (11.3 ps in
+the strip), under the 25 ps that the delay stage aims at. One ``HB4xp67``
+between the driver and the pin brought it to 68.1 ps (55.3 ps). On the
+routed base the tree's latency at FF is 208 to 263 ps and the worst hold
+39.3 ps. Slew at SS is held to 150 ps on every pin that the tree drives.
+The tree costs 87 um2, against 53 um2 for release 1.2's repaired tree in
+the base.

@@ -237,7 +237,7 @@ through ``COMMIT``.
      - ``ID``
      - RO
      - 0x4D4C4401
-     - Block identifier
+     - 31:8 block identifier; 7:0 revision, 0x01 (from tie cells in release 1.3)
    * - 0x004
      - ``CTRL``
      - RW

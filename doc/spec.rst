@@ -580,7 +580,188 @@ arithmetic. On the grade's grid the placements kept +13.2 ps and +12.8 ps.
 The layout flow leaves ``scan_en`` free so that shift paths get hold
 repair. At 800 ps its paths to the ``pclk`` flops were held to the
 crossing's bound and led the repair after the tree, so in that flow the
-enable is timed for hold only. Sign-off holds it at 0 in functional mode
-and times it in scan shift. The last repair of the flow keeps 10 ps of
+enable is timed for hold only. Sign-off holds it by case analysis in both
+modes (0 in functional mode, 1 in scan shift), so its own paths are timed
+only in the layout flow. The last repair of the flow keeps 10 ps of
 setup margin on the flow's own extraction, which reads a few ps worse than
 sign-off's, for the strip's detector squares in its denser band.
+
+Spare cells and a metal-programmable revision
+---------------------------------------------
+
+Release 1.3 is the 1.25 GHz grade again, with base layers that a later
+metal-only change can reuse. Both revisions carry a pool of spare cells and
+a revision field in tie cells, and the testbench passes at the grade's own
+clock. Release 1.3 drops in for release 1.2: outline, ports, and the layer,
+place and order of every pin are release 1.2's, which are release 1.1's.
+Its sources are release 1.2's with one RTL change, the revision field, and
+both revisions come from its one scan-inserted netlist. The change that
+uses the spares is not part of release 1.3.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID`` reads 0x4D4C4401 as before. Bits 7:0 are the revision, 0x01. Each
+revision bit has its own pair of tie cells (``TIEHIx1`` and ``TIELOx1``) in
+``mld_revision``, and takes the output of the one that gives its value. The
+other cell's output is open. A metal-only change can so set any revision
+by moving each bit's connection within its pair. The cells carry
+``dont_touch`` through synthesis and layout, and each pair is placed and
+fixed beside the read logic that its bit feeds, within 10 um. Equivalence
+proves the netlist of release 1.3 equal to both release 1.3's RTL and
+release 1.2's, so the field changes no function.
+
+Change classes
+~~~~~~~~~~~~~~
+
+The pool is sized by the late fixes that this block is likely to need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - A register bit with its APB read path
+     - one scan flop and about eight gates: the write select and data mux
+       (``AO22``, ``INV``, ``NAND2``), a synchronous reset (``NOR2``), the read
+       select into the read word (``AOI22`` or ``OAI22``, ``NAND2``), a buffer
+   * - A changed qualifier on a handshake
+     - two to four gates (``NAND2``, ``NOR2``, ``INV``, ``AOI22``)
+   * - A status bit that ORs existing flags
+     - four to six gates (``NOR2``, ``NAND2``, ``OAI22``, ``INV``)
+   * - A constant
+     - a tie swap
+
+The largest change, a register bit, sets the size of a cluster, which holds
+it whole.
+
+Spare pool
+~~~~~~~~~~
+
+A cluster holds 14 cells of 1.560 um2, all RVT, taken from the functions
+that the grade's netlist uses most (inverters, ``NOR2``, ``OAI22``, ``XOR2``
+and ``NAND2`` lead after the flops and adders):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``SDFHx1`` (scan flop)
+     - 1
+     - 0.365
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.292
+   * - ``INVx1``
+     - 2
+     - 0.087
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.350
+   * - ``XOR2x1``
+     - 1
+     - 0.175
+   * - ``AO22x1``
+     - 1
+     - 0.131
+   * - ``BUFx2``
+     - 1
+     - 0.073
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 0.087
+
+Every input of a spare gate and the flop's ``D`` are tied to the cluster's
+``TIELO``, and the gates' outputs are open. The ``TIEHI`` serves a tie swap.
+Spare gates, ties and their nets carry ``dont_touch``, and every spare cell
+is fixed where it is placed. The spare flops stay free of ``dont_touch``,
+since the tree builder does not take such a flop as a sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Reach
+   * - Band
+     - a grid of 3 rows by 9 columns over the band of each revision
+     - every register of the band within 25 um of a whole cluster and
+       within 50 um of a second (Manhattan, to the far corner of the
+       cluster's box)
+   * - Channels and east column
+     - one at the middle of each of the five channels and the east column
+     - one whole cluster in each
+   * - APB bridge
+     - two ``SDFHx1`` on ``pclk`` with a ``TIEHI`` and a ``TIELO``
+     - beside the bridge's flops
+
+The pool is 33 clusters and the ``pclk`` pair, 466 cells of 52.30 um2. With
+the revision field's 16 tie cells (0.70 um2) it takes 53.00 um2, within the
+budget of 60 um2. The floorplan notes derive the budget and the grid.
+
+Clocks and scan of the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 33 cluster flops are sinks of the ``clk`` tree and are stitched into the
+chains with the other flops, so that a flop taken by a change stays on a
+chain. The eight chains hold 1,362 flops each.
+The two ``pclk`` flops are sinks of the ``pclk`` tree and lie on chain 7's
+``pclk`` part, behind its lockup latch. A fix in the APB bridge that needs a
+state bit takes one of them, since a ``clk`` flop would make an
+unsynchronized crossing, and a ``clk`` flop moved to ``pclk`` in metal would
+sit in a ``clk`` part of a chain without a lockup latch.
+
+The strip re-fits the base's final netlist with the pool in it. The spare
+gates are marked ``dont_touch`` before the re-fit removes its buffers, so the
+spare buffers stay, and the pool is placed and fixed on the strip's own
+grid.
+
+Scan-enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` leaves the tester with the clock edge, so every scan-enable pin
+must see it change later than its clock arrives, plus hold and uncertainty.
+In release 1.2 the enable had a tree built for slew and fanout, quicker
+than the clock tree at its near pins, and hold repair added the difference
+as chains inside it: 31 levels and 575 cells in the strip, with a slew of
+246 ps at SS. In release 1.3 the tree is planned:
+
+* Once the clock gates stand where they stay, the enable's earlier buffers
+  are removed and a tree of even levels is built on its 10,908 loads. Loads
+  are split in halves until each group holds at most 24 pins within 30 um
+  (half perimeter) for a ``BUFx4`` leaf, and the levels above take eight
+  and then four loads each (``BUFx8``, ``BUFx12f``, ``BUFx16f``). A
+  ``BUFx16f`` at the pin drives the top. The tree's nets carry
+  ``dont_touch``, so repair adds nothing on them.
+* Its latency is planned against the clock tree's insertion at FF. The
+  tester drives the enable from the clocks' source edges, so the flow times
+  it from a launch at 0 ps at the pin, on ``clk`` and on ``pclk``, against
+  every scan-enable pin's own clock arrival. After the clock tree is built,
+  a delay stage of ``HB4xp67`` cells between the pin's driver and the tree
+  brings the worst hold from ``scan_en`` at FF to at least 25 ps before
+  repair. It takes one cell in each revision.
+* Its slew is held to 150 ps at SS at every pin that it drives, against the
+  library's limit of 320 ps. Setup is timed in scan shift, with the enable
+  arriving 40% into the 10 ns period.
+* The port budgets still count from the mean clock arrival. The enable's own
+  paths are the only ones timed from the pin's edge.
+
+What changes against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``ID`` bits 7:0 come from tie cells. Their value and the register map are
+  release 1.2's.
+* The pool and the revision field add 53.00 um2 of cells (0.4 points of the
+  strip's utilization) and 482 cells, counted in leakage, power, the
+  grid's current map and IR drop, and the SLVT share.
+* The scan chains are 35 flops longer in all (1,362 flops each), and chain
+  7 carries the two ``pclk`` spares.
+* The ``scan_en`` tree is planned as above.
+* Synthesis builds release 1.3 like release 1.2 from the choices that
+  release 1.2's synthesis wrote. Without them the small change of the text
+  gave a netlist 1,796 cells and 126 um2 larger.
+* The design description clocks the bench at 800 ps, so sign-off runs every
+  test at the grade's clock.
+
