@@ -71,8 +71,11 @@ SPARE_PATCHES := spare/revision_rtl.patch
 GRADE_FIXED_INPUTS := flow/release_1.1/sizing.tcl flow/release_1.1/pins_base.csv flow/release_1.1/pins_strip.csv
 RELEASE_1.1_FILES := $(BUILD_ROOT)/base/sizing.tcl $(BUILD_ROOT)/eco/base/views/mld_top.pins.csv \
   $(BUILD_ROOT)/eco/strip/views/mld_top.pins.csv
-# Release 1.1's finished base layout, which the grade base's frozen table reads.
+# Release 1.1's finished base layout, which the grade base's frozen table reads,
+# and release 1.2's, which release 1.3's base keeps the ports, pins and
+# outline of.
 RELEASE_1.1_BASE := $(BUILD_ROOT)/eco/base/final.def
+RELEASE_1.2_BASE := $(BUILD_ROOT)/g1250/base/final.def
 
 RELEASE_RTL_1.0 := $(RTL)
 RELEASE_RTL_1.1 := $(ECO_RTL)
@@ -371,10 +374,6 @@ $(SPARE_SRC)/design.json: $(ECO_PATCHES) $(GRADE_PATCHES) $(SPARE_PATCHES) scrip
 	  --sdc constraints/mld_1250_func.sdc --period clk=0.8
 
 $(SPARE_RTL): $(SPARE_SRC)/design.json
-
-# Release 1.2's finished base, which release 1.3's base keeps the ports, pins
-# and outline of.
-RELEASE_1.2_BASE := $(BUILD_ROOT)/g1250/base/final.def
 
 ifeq ($(RELEASE),1.3)
 $(RELEASE_1.2_BASE):
