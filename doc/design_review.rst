@@ -341,9 +341,9 @@ stands and is covered as below.
      - high
      - Pool and revision field at most 60 um2, derived from the cell mix in
        the floorplan notes; one flop a cluster.
-     - Floorplan check: the pool's area (48.32 um2) against 60 um2, and the
-       strip's scan-inserted netlist (55.89%) against 56%, with a planted
-       fault for each (a doubled pool fails the strip at 56.2%)
+     - Floorplan check: the pool's area (53.00 um2) against 60 um2, and the
+       strip's scan-inserted netlist (55.92%) against 56%, with a planted
+       fault (a doubled pool puts the strip above 56%); run r25
    * - S2
      - Two register-bit changes need about 20 cells. A register at the
        south end of channel 0 is about 80 um from the band, so only its own
@@ -388,5 +388,84 @@ stands and is covered as below.
      - medium
      - Mark the spares before buffer removal, and place and fix them on the
        strip's own grid.
-     - Floorplan check of the strip: 30 whole clusters with their buffers,
-       fixed, in reach; planted fault on the strip's layout
+     - Floorplan check of the strip: 33 whole clusters with their buffers,
+       fixed, in reach; planted fault on the strip's layout; run r25
+
+Review of release 1.3's changes to its plan
+-------------------------------------------
+
+Release 1.3 departs from its plan in places: the ``scan_en`` tree is built
+anew in even levels, synthesis follows release 1.2's choices, clusters lie
+in two rows, and the tree's slew has a bound of its own. Its first layouts
+and documents were reviewed again against the plan, apart from the work on
+them. The rows below give the findings and how each is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR1
+     - The enable was timed from the mean clock arrival, not from the pin
+       as the tester drives it. From the pin the first base held -5.8 ps at
+       FF, and the delay stage, sized on the other model, had no cell.
+     - high
+     - Time the enable from a launch at 0 ps at the pin, in the tree stage
+       and in the check.
+     - ``make scan-enable-tree`` on both revisions: +39.3 ps (base) and
+       +33.9 ps (strip) at FF with one ``HB4xp67`` in each (run r23);
+       release 1.2's -110.4 and -123.7 ps listed in the README
+   * - SR2
+     - The check timed 10,821 of 10,908 loads (not the ``pclk`` ones), no
+       check timed setup, and the tree stage kept the last path group's
+       slack rather than the worst.
+     - medium
+     - Time the enable on both clocks, fail unless every load is timed, time
+       setup in scan shift, take the worst slack.
+     - ``make scan-enable-tree``: 10,911 of 10,911 loads, setup +5.46 ns in
+       shift at SS; a planted fault (small buffers at the tree's top)
+   * - SR3
+     - No passing sign-off of release 1.3 existed.
+     - high
+     - Sign-off of both revisions from one clean checkout.
+     - Run r25
+   * - SR4
+     - Equivalence took each used revision tie as a constant, so a metal
+       change of the field was not proved; bits 0 and 5 feed AO332 gates.
+     - medium
+     - Move the bits in a copy of the finished netlist and prove it against
+       the RTL with the changed revision.
+     - ``make revision-swap`` (0xFE and 0x03) in both revisions, with a
+       planted fault that moves bit 1 ahead of it
+   * - SR5
+     - Reach was measured to a cluster's middle, and nothing limited how far
+       a cluster's cells spread.
+     - low
+     - Measure to the far corner of the cluster's box; the band grid
+       becomes 3 x 9.
+     - Floorplan check: 23.7 um (base) and 22.6 um (strip)
+   * - SR6
+     - The planned tree costs more than release 1.2's repaired one, and
+       band density after routing was never checked.
+     - low
+     - Report the tree's area; the floorplan check leaves fill and decap
+       out of its densities, so it holds on a finished layout.
+     - Run r23 (87.2 and 90.8 um2; band 59.0% and 65.6% after routing)
+   * - SR7
+     - The strip's 56% rests on synthesis following release 1.2's choices,
+       and nothing stopped a run that did not.
+     - low
+     - Synthesis stops unless every operator follows the choices; the
+       floorplan notes state the dependence.
+     - ``make synth RELEASE=1.3``; floorplan check at 56%
+   * - SR8
+     - The integration notes gave release 1.1's chain lengths and no spare
+       list, and the floorplan notes gave every channel 5.4 um of rows.
+     - low
+     - Bring both up to release 1.3.
+     - Integration notes, section Release 1.3; floorplan notes, section
+       Spare pool

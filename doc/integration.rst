@@ -114,6 +114,77 @@ does the reverse. Sign-off holds
 every port register within 7.0 ps (base) and 9.3 ps (strip) of the mean, in
 a window of 40 ps.
 
+Release 1.3: spare cells and a metal-programmable revision
+----------------------------------------------------------
+
+Release 1.3 is the 1.25 GHz grade again, with a pool of spare cells and a
+revision field in tie cells in both revisions, so that a later fix can
+reuse its base layers (Gallegos-MLD specification, section Spare cells and
+a metal-programmable revision). It drops in for release 1.2: outline,
+ports, supply pins and the layer, place and order of every signal pin are
+release 1.2's, which are release 1.1's. ``make views RELEASE=1.3`` writes
+its views into ``build/spare/base/views`` and ``build/spare/strip/views``,
+under the same names, and adds ``mld_top.spares.csv``: every spare cell and
+revision tie cell with its cell, lower-left corner, orientation and, for a
+used tie, the net it drives. Whoever makes the metal-only change starts
+from that list and the final DEF.
+
+What differs from release 1.2 at the block's boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``ID``
+     - 0x4D4C4401
+     - 0x4D4C4401, bits 7:0 settable in metal
+   * - Scan chains
+     - 1,357 or 1,358 flops
+     - 1,362 flops each
+   * - ``scan_en`` timing
+     - from the mean clock arrival
+     - from the pin's clock edge (section Scan and test mode)
+   * - Power on the workload at SS
+     - 107.7 mW
+     - 108.2 mW (both revisions)
+   * - Static IR drop inside the block
+     - 1.59%
+     - 1.59%
+
+Clocks, budgets, the crossings and the supplies are unchanged. The clock
+trees are built again, so the mean ``clk`` arrival that the port budgets
+count from moves a little (sign-off's clocks check, run r25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base, 1.2
+     - Base, 1.3
+     - Strip, 1.2
+     - Strip, 1.3
+   * - SS
+     - 248.3 ps
+     - 256.7 ps
+     - 268.3 ps
+     - 258.6 ps
+   * - TT
+     - 185.4 ps
+     - 190.1 ps
+     - 199.3 ps
+     - 193.5 ps
+   * - FF
+     - 150.6 ps
+     - 153.2 ps
+     - 161.3 ps
+     - 157.5 ps
+
+The base's clock arrives 3 to 8 ps later than release 1.2's and the
+strip's 4 to 10 ps earlier. Sign-off holds every port register within
+7.4 ps of the mean in both revisions, in a window of 40 ps.
+
 Outline and pins
 ----------------
 
@@ -376,10 +447,20 @@ In functional operation ``scan_en`` must be held low. When it is high, it
 selects the scan path of every flop and opens every clock gate through the
 gate's test enable. In scan shift ``scan_en`` is high and both clocks run at
 10 ns in phase. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]`` and hold 1,357 or 1,358 flops each. Chain 7 ends on the
-``pclk`` flops behind a lockup latch, so ``scan_out[7]`` is launched by
-``pclk``. The chains are described in the Gallegos-MLD floorplan notes,
+``scan_out[i]`` and hold 1,357 or 1,358 flops each in releases 1.0 and 1.2
+(1,357 to 1,359 in release 1.1) and 1,362 each in release 1.3. Chain 7 ends
+on the ``pclk`` flops behind a lockup latch, so ``scan_out[7]`` is launched
+by ``pclk``. The chains are described in the Gallegos-MLD floorplan notes,
 section Scan.
+
+``scan_en`` may change at the clock edge, in release 1.3. Its tree is
+timed from a launch at 0 ps at the pin, on ``clk`` and ``pclk``, and
+reaches every scan-enable pin at least 33.9 ps after the hold check there
+needs it at FF (strip; 39.3 ps in the base). In releases 1.0 to 1.2 the
+flow timed it from the mean clock arrival, and from the pin the shortest
+branch of release 1.2 arrives 110 ps (base) and 124 ps (strip) too early
+at FF. There the tester must change ``scan_en`` no earlier than the mean
+clock arrival, or with the clocks stopped.
 
 Views
 -----

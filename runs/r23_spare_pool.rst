@@ -5,8 +5,9 @@ Release 1.3 takes release 1.2's sources with the revision field on top
 (``spare/revision_rtl.patch``) and lays both revisions out in release 1.2's
 outline and on its pins, with the spare pool and a planned ``scan_en`` tree.
 The runs below were made in the working tree that became commits 6e13939 to
-4e727bd (``make eco RELEASE=1.3``, then ``VARIANT=strip``), on 8 threads.
-Each layout run took 4.5 to 5 minutes.
+4e727bd (``make eco RELEASE=1.3``, then ``VARIANT=strip``), on 8 threads,
+and then again after the review of those layouts (commit 3300241, section
+After review). Each layout run took 4.5 to 5 minutes.
 
 Synthesis
 ---------
@@ -186,5 +187,82 @@ On the flow's extraction after the last repair, at SS:
      - +41.9 ps
      - +10.7 ps
 
-What was not run here: sign-off of these layouts (run r25 gives it)
-and the bench at 800 ps (run r24).
+After review
+------------
+
+A review of these layouts by someone with no part in them found the
+following, and the flow and checks changed (commit 3300241):
+
+* The enable's paths had been timed from the mean clock arrival, which the
+  port budgets count from, while the tester drives ``scan_en`` from the
+  clocks' source edges. Timed from a launch at 0 ps at the pin, the base of
+  the first iteration held -5.8 ps at FF, and release 1.2's layouts -110.4
+  ps (base) and -123.7 ps (strip), where the shortest branch reaches a pin
+  66 ps after the launch. The flow had not timed the 87 ``pclk`` loads at
+  all, since its functional constraints give the enable to ``clk`` only. The tree stage and ``make scan-enable-tree``
+  now time the enable from the pin on ``clk`` and ``pclk``, the check fails
+  unless all 10,911 loads are timed, and a second session times setup in
+  scan shift. The delay stage sized itself to one ``HB4xp67`` in each
+  revision.
+* The reach had been measured to a cluster's middle. It is now measured to
+  the far corner of the cluster's box, which the 2 x 12 grid would miss by
+  up to 0.4 um, so the band takes a 3 x 9 grid (33 clusters in all).
+* Equivalence treated each used revision tie as a constant, so a metal
+  change of the field was not proved. ``make revision-swap`` now moves all
+  eight bits (0xFE) and bit 1 alone (0x03) in a copy of the finished
+  netlist, and proves each copy equal to the RTL with the changed revision.
+  The proof needs hints from a synthesis of the changed RTL: with the
+  unchanged RTL's hints eqcheck gave no answer. With bit 1 moved ahead of
+  the check it reports the netlist not equivalent.
+* Synthesis now stops unless it builds every operator like release 1.2, and
+  the floorplan check's densities leave fill and decap out, so they hold on
+  a finished layout too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After review
+     - Base
+     - Strip
+   * - Pool with the revision field
+     - 482 cells, 53.00 um2
+     - the same
+   * - Scan-inserted netlist over the rows
+     - 50.78%
+     - 55.92%
+   * - Placed worst setup at SS (flow)
+     - +13.1 ps
+     - +19.8 ps
+   * - Band registers to a cluster's far corner
+     - at most 23.7 um, second 41.0 um
+     - at most 22.6 um, second 38.6 um
+   * - scan_en before the delay stage, worst hold at FF (estimate)
+     - +24.9 ps
+     - +11.3 ps
+   * - After one ``HB4xp67``
+     - +68.1 ps
+     - +55.3 ps
+   * - Routed tree: levels, cells, area
+     - 8, 703, 87.2 um2
+     - 8, 729, 90.8 um2
+   * - Latency at FF from the pin, clock insertion at FF
+     - 208 to 263 ps, 82 to 172 ps
+     - 208 to 261 ps, 90 to 177 ps
+   * - Hold from scan_en at FF, slew at SS
+     - +39.3 ps, 138.9 ps
+     - +33.9 ps, 138.8 ps
+   * - Setup from scan_en in shift at SS
+     - +5,461 ps
+     - +5,497 ps
+   * - Band density after routing (ceiling 72%)
+     - 59.0%
+     - 65.6%
+   * - Flow setup at SS, hold at FF, after the last repair
+     - +25.5 ps, +10.8 ps
+     - +10.0 ps, +10.4 ps
+
+The tree costs 87 to 91 um2, against 53.4 and 65.3 um2 for release 1.2's
+repaired trees. Release 1.2 stays as released, and its scan_en hold from
+the pin is listed as open in the README.
+
+What was not run here: sign-off of these layouts (run r25 gives it).

@@ -45,3 +45,14 @@ r21,base,signoff,60cdb84+eco,+38.2,0.0,+10.2,0,0,8896,50.4,grade grid at 6fa94c5
 r21,strip,signoff,60cdb84+eco,+7.3,0.0,+10.3,0,0,8859,55.5,grade strip at 6fa94c5: 30 checks pass (record not run); ir 1.59%; worst setup on a detector square
 r22,base,signoff,60cdb84+eco,+38.2,0.0,+10.2,0,0,8896,50.4,release 1.2: make signoff RELEASE=1.2 in one clean checkout (layouts of 99e970d): SIGNOFF PASS 30 checks and every own check; release run at caa0f06 SIGNOFF PASS 31; ir 1.59%; power 107.7 mW
 r22,strip,signoff,60cdb84+eco,+15.8,0.0,+10.3,0,0,8859,55.5,release 1.2: make signoff RELEASE=1.2 VARIANT=strip in the same checkout: SIGNOFF PASS 30 checks; every own check after the tracer and input-check fixes; ir 1.59%
+r23,base,synthesis,60cdb84+eco+revision,+2,0.0,,,,6948,,release 1.3 built like release 1.2 from its choices; 47004 cells (48610 and 7072.5 um2 when built alone); eq and eq-revision proved
+r23,base,placement,60cdb84+eco+revision,+14.8,0.0,,,,,50.7,first placement with the pool: 30 clusters on a 2 x 12 grid; 424 spare cells 47.62 um2
+r23,strip,placement,60cdb84+eco+revision,+15.2,0.0,,,,,55.9,first strip with the pool; a scratch run had failed the reach check at 29.5 um before the pool's placer took the nearest free run over all rows
+r23,base,eco,60cdb84+eco+revision,+18.1,0.0,+11.2,0,0,,,planned scan_en tree (700 cells) timed from the mean clock arrival; flow's own extraction
+r23,base,placement,60cdb84+eco+revision,+13.1,0.0,,,,8226,50.8,after review: 3 x 9 grid; 482 cells with the revision field 53.00 um2; reach 23.7 um to a cluster's far corner
+r23,strip,placement,60cdb84+eco+revision,+19.8,0.0,,,,8311,55.9,after review: reach 22.6 um; band 62.3%
+r23,base,eco,60cdb84+eco+revision,+25.5,0.0,+10.8,0,0,,,after review: scan_en from the pin with one HB4xp67 delay cell; tree hold +39.3 ps at FF; flow's own extraction
+r23,strip,eco,60cdb84+eco+revision,+10.0,0.0,+10.4,0,0,,,after review: tree hold +33.9 ps at FF; flow's own extraction at the ECO's 10 ps margin
+r24,base,bench,60cdb84+eco,,,,,,,,bench independent of the clock ratio: every test passes at 888 870 850 830 815 and 800 ps on releases 1.0 and 1.1; coverage 99.8% and 99.3% and mutants 28 of 30 and 20 of 20 unchanged
+r25,base,signoff,60cdb84+eco+revision,+28.9,0.0,+10.2,0,0,9044,50.8,release 1.3: make signoff RELEASE=1.3 in one clean checkout of e564c1d: SIGNOFF PASS 30 checks and every own check; release run PASS 31; ir 1.59%; power 108.2 mW; scan_en hold +39.3 ps from the pin
+r25,strip,signoff,60cdb84+eco+revision,+13.3,0.0,+10.2,0,0,9013,55.9,release 1.3 strip in the same checkout: SIGNOFF PASS 30 checks and every own check; release run PASS 31; worst setup on a lane sum; scan_en hold +33.9 ps from the pin

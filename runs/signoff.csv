@@ -50,6 +50,23 @@ mld-base-eco,setup_slack_ns,0.033462
 mld-base-eco,synth_cells,46390
 mld-base-eco,timed_endpoints,47772
 mld-base-eco,wire_length_um,596452
+mld-base-spare,bench_cycles,12202
+mld-base-spare,bench_in_samples_per_cycle,4
+mld-base-spare,bench_out_samples_per_lane_cycle,1.0022
+mld-base-spare,bench_slow_output_in_samples_per_cycle,2.6366
+mld-base-spare,cell_area_um2,9043.62
+mld-base-spare,core_area_um2,32118.2
+mld-base-spare,die_area_um2,32517.4
+mld-base-spare,excepted_endpoints,762
+mld-base-spare,exceptions,10
+mld-base-spare,hold_slack_ns,0.010207
+mld-base-spare,max_delays_ns,0.8
+mld-base-spare,period_ns,0.8
+mld-base-spare,power_mw,108.184
+mld-base-spare,setup_slack_ns,0.028893
+mld-base-spare,synth_cells,46991
+mld-base-spare,timed_endpoints,47842
+mld-base-spare,wire_length_um,600620
 mld-strip,bench_cycles,11454
 mld-strip,bench_in_samples_per_cycle,4
 mld-strip,bench_out_samples_per_lane_cycle,1.0022
@@ -101,3 +118,20 @@ mld-strip-eco,setup_slack_ns,0.015933
 mld-strip-eco,synth_cells,46390
 mld-strip-eco,timed_endpoints,47772
 mld-strip-eco,wire_length_um,617622
+mld-strip-spare,bench_cycles,12202
+mld-strip-spare,bench_in_samples_per_cycle,4
+mld-strip-spare,bench_out_samples_per_lane_cycle,1.0022
+mld-strip-spare,bench_slow_output_in_samples_per_cycle,2.6366
+mld-strip-spare,cell_area_um2,9013.31
+mld-strip-spare,core_area_um2,30708.5
+mld-strip-spare,die_area_um2,31100.9
+mld-strip-spare,excepted_endpoints,762
+mld-strip-spare,exceptions,10
+mld-strip-spare,hold_slack_ns,0.010169
+mld-strip-spare,max_delays_ns,0.8
+mld-strip-spare,period_ns,0.8
+mld-strip-spare,power_mw,108.165
+mld-strip-spare,setup_slack_ns,0.013295
+mld-strip-spare,synth_cells,46991
+mld-strip-spare,timed_endpoints,47842
+mld-strip-spare,wire_length_um,614089

@@ -11,11 +11,51 @@ stages. The block is flat, in ASAP7, with APB3 configuration on its own 100 MHz
 clock, and it is built in two layout revisions: base, and strip on a
 shorter outline. Release 1.1 runs its core clock at 888 ps (1.126 GHz), and
 release 1.2 is a grade of the same function at 800 ps (1.25 GHz), a drop-in
-for release 1.1 in the same outlines and on the same pins.
+for release 1.1 in the same outlines and on the same pins. Release 1.3 is
+the 1.25 GHz grade again with a pool of spare cells and a revision field
+that a metal-only change can reuse, a drop-in for release 1.2.
 
-![Base revision of release 1.2: the eleven 256x128 SRAMs along the south edge (blue), the two kernel SRAMs (orange), standard cells in the band and the channels (grey), and the M5 to M7 routes, drawn from its DEF](doc/images/floorplan_1250_base.png)
+![Base revision of release 1.3: the eleven 256x128 SRAMs along the south edge (blue), the two kernel SRAMs (orange), standard cells in the band and the channels (grey), the M5 to M7 routes, and in green the 33 spare clusters on the band's 3 x 9 grid and in the channels, the two pclk spare flops by the APB bridge and the revision field's tie cells, drawn from its DEF](doc/images/floorplan_spare_base.png)
+
+## Release 1.3: spare cells and a metal-programmable revision
+
+Release 1.3 takes release 1.2's sources with the revision byte of `ID` from
+tie cells (`spare/revision_rtl.patch`) and lays both revisions out in
+release 1.2's outlines and on its pins, with 33 spare clusters and two
+`pclk` spare flops, and a planned `scan_en` tree (specification, section
+Spare cells and a metal-programmable revision; floorplan notes, sections
+Spare pool and Scan-enable tree). Figures are from run r25: `make signoff
+RELEASE=1.3` of both revisions in one clean clone of commit e564c1d, with
+the sign-off command recording and the project's own checks on the same
+layouts, then `signoff run --release` on both (`signoff/mld_spare.toml`,
+`signoff/mld_spare_strip.toml`). Timing is at SS, 0.63 V, 100 C with 5%
+OCV, hold also at FF.
+
+| Target | Limit | Base | Strip | Status |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 30 checks; release run 31 | PASS, 30 checks; release run 31 | met |
+| Core clock | 800 ps (1.25 GHz) | setup slack +28.9 ps | +13.3 ps | met |
+| Hold | no negative slack at SS or FF | +10.2 ps (FF) | +10.2 ps (FF) | met |
+| Bench at the grade's clock | every test at 800 ps | 16 of 16 items in sign-off at 800 ps, 12 of 12 runs in the simulator (`make bench-800 RELEASE=1.3`) | same RTL | met |
+| Drop-in | release 1.2's outline, ports and pins | 228.096 x 142.560 um; ports, pins, pin order and outline frozen against release 1.2's base; 1,394 pins equal release 1.1's (and 1.2's) pin file | 228.096 x 136.350 um; re-fit of release 1.3's base final netlist, logic and pin order frozen against it; 1,394 pins equal release 1.1's strip | met |
+| Spare pool | at most 60 um2 with the revision field; reach 25 um and 50 um in the band, a whole cluster in each channel | 482 cells, 53.00 um2; band registers within 23.7 um and 41.0 um of a whole cluster; every channel holds one | the same pool on its own grid; 22.6 um and 38.6 um | met |
+| Revision field | `ID` reads 0x4D4C4401, bits 7:0 settable in metal | each bit from its own tie pair within 5.7 um of its read logic; moved netlists proved equal to the RTL at 0xFE and 0x03 (`make revision-swap`) | each bit's tie pair within 0.6 um of its read logic; 0xFE and 0x03 proved | met |
+| Utilization | base at most 51%, strip at most 56% | 50.8% | 55.9% | met |
+| Full scan | eight chains within 1%, spares on them | 1,362 flops each, 35 of them spares, chain 7's `pclk` spares behind its lockup latch; flushed on the scan-inserted and the final netlist | same chains | met |
+| scan_en tree | hold at FF from the pin, slew at most 150 ps at SS | 8 levels, 703 cells; +39.3 ps, 138.9 ps; one delay cell | 8 levels, 729 cells; +33.9 ps, 138.8 ps; one delay cell | met |
+| Uncertainty and port budgets | setup 25 ps, hold 8 ps, the grade's budgets | port registers within 7.4 ps of the mean arrival (limit 40 ps) | 7.4 ps | met |
+| SLVT share | at most 25% of cells | 9.1% of the layout | 4.8% | met |
+| clk skew | 30 ps at each corner | 29.4 ps at SS, 24.4 ps at FF | 26.5 ps, 23.6 ps | met |
+| Clock slew | 60 ps at TT | 42.7 ps, worst pin of both trees | 46.3 ps | met |
+| Static IR drop | at most 2% per rail | 1.59% (VDD), 1.45% (VSS) | 1.59%, 1.45% | met, an estimate (typical-only SRAM views) |
+| DRC | no marker beyond a stock block's | 0 in 69 of 345 windows; 56,188 markers in 14 rules that stock blocks break too were not judged | 0 in 65 of 322 windows; 54,207 markers not judged | met, as the command judges it |
+| Power | reported | 108.2 mW on the workload at 800 ps, 84.0 mW of it the SRAMs | 108.2 mW | reported |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 99.8% and 99.3%; 93.3% and 100%, at 800 ps | same RTL | met |
+| Equivalence | netlists equal to the RTL | synthesized and placed netlists proved (`make eq`, `eq-place`), and the netlist equal to release 1.2's RTL (`make eq-revision`); sign-off's `equiv` passes, and its `rtl` check rests 1,094 of 10,911 registers on random simulation | same | met |
 
 ## Release 1.2: the 1.25 GHz grade
+
+![Base revision of release 1.2, drawn the same way without spares](doc/images/floorplan_1250_base.png)
 
 Release 1.2 lays release 1.1's sources out afresh at 800 ps, synthesized
 whole with the grade's constraints, in release 1.1's outlines and on its pin
@@ -52,7 +92,7 @@ hold also at FF.
 | Input and output rate | 4.0 samples a cycle in, 1.0 a lane-cycle out | 4.0 and 1.0022, on the bench's own clock | same RTL | met |
 | Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 99.8% and 99.3%; 93.3% and 100% | same RTL | met |
 | Equivalence | netlists equal to the RTL | the placed netlist's proof is complete (`make eq-place RELEASE=1.2`); sign-off's `equiv` passes, and its `rtl` check rests 1,100 of 34,884 compare points on random simulation | same | met |
-| Bench at 800 ps | every test of the bench (the project's own) | 10 of 12 runs pass; `test=registers` and `test=saturation` fail on the bench's own assumptions of the clock ratio | same RTL | open |
+| Bench at 800 ps | every test of the bench (the project's own) | 10 of 12 runs passed in run r22; with the bench made independent of the clock ratio (run r24) all 12 pass (`make bench-800 RELEASE=1.2`) | same RTL | met since run r24 |
 
 ## Release 1.1
 
@@ -97,61 +137,72 @@ time across levels.
 
 | Criterion | Result | Shown by |
 |---|---|---|
-| Both revisions SIGNOFF PASS from the same scan-inserted netlist, shown equivalent | release 1.2: both PASS, the strip a re-fit of the grade base's final netlist; release 1.1: both PASS, each its 1.0 layout with the same ECO; `equiv` and `rtl` pass in all four | runs r22 and r19, `runs/signoff.csv`, `signoff/mld_1250_strip.toml`, `signoff/mld_strip.toml` |
+| Both revisions SIGNOFF PASS from the same scan-inserted netlist, shown equivalent | release 1.3: both PASS, the strip a re-fit of release 1.3's base final netlist with every spare kept; release 1.2: both PASS, the strip a re-fit of the grade base's final netlist; release 1.1: both PASS, each its 1.0 layout with the same ECO; `equiv` and `rtl` pass in all six | runs r25, r22 and r19, `runs/signoff.csv`, `signoff/mld_spare_strip.toml`, `signoff/mld_1250_strip.toml`, `signoff/mld_strip.toml` |
 | West, east and south pins unchanged, north pins moved only by the strip's depth | 645 west, 581 east, 102 south unchanged; 66 north 6.21 um lower, in order, in both releases | runs r22 and r19 (`pins-compare-final`), run record r14 |
-| The grade drops in for release 1.1 | each grade revision's die and 1,394 pins equal release 1.1's, the base's ports, pins, pin order and outline frozen against release 1.1's base | run r22 (`make pins-release`, sign-off `frozen`) |
+| The grade drops in for release 1.1, and release 1.3 for release 1.2 | each grade revision's die and 1,394 pins equal release 1.1's; release 1.2's base ports, pins, pin order and outline frozen against release 1.1's base, and release 1.3's against release 1.2's | runs r22 and r25 (`make pins-release`, sign-off `frozen`) |
+| Base layers reusable by a metal-only change | 33 spare clusters and two `pclk` spare flops in each revision, listed in the views; the revision field proved to change by metal alone | run r25 (floorplan check, `make revision-swap`), `mld_top.spares.csv` |
 | GDS, LEF abstract, timing model and pin file for each revision, with the re-fit's run records | `make views` writes them with constraints that stand alone, and `make views-readback` reads them back at SS, TT and FF | `flow/views.tcl`, run records r14, r15, r19 and r22 |
 
 ## Status
 
-Release 1.2, the 1.25 GHz grade, is signed off: both revisions ended
-SIGNOFF PASS under their own configurations (`signoff/mld_1250.toml`,
-`signoff/mld_1250_strip.toml`) with every own check passing, under `make
-signoff RELEASE=1.2` and then `signoff run --release` in one clean checkout
-(run r22, layouts from commit 99e970d). In the same checkout release
-1.1's two finished layouts were built again, equal byte for byte to run
-r19's. Release 1.1 is signed off the same way (run r19, commit 7fdbcf8),
-and stays the default of `make`. Release 1.0.1 is release 1.0 signed off in
-one checkout of 831cb1f (run r17).
+Release 1.3, the 1.25 GHz grade with spare cells and a metal-programmable
+revision, is signed off: both revisions ended
+SIGNOFF PASS under their own configurations (`signoff/mld_spare.toml`,
+`signoff/mld_spare_strip.toml`) with every own check passing, under `make
+signoff RELEASE=1.3` and then `signoff run --release` in one clean checkout
+of commit e564c1d (run r25). Release 1.1's two finished layouts, built in
+the same checkout for the check of the grade's inputs, equal run r19's.
+In the same checkout release 1.2's two finished layouts were built again,
+equal byte for byte to run r22's (base ef187b8b41d3de2559244c1878f6ce96,
+strip c67a1443641c894e3e458ac7155bb8b4). Release 1.2 is signed off as in run
+r22, release 1.1 as in run r19 and stays the default of `make`, and release
+1.0.1 is release 1.0 signed off in one checkout of 831cb1f (run r17).
 
 Closed: the full-size RTL, frozen at commit 60cdb84 (specification, section
-RTL freeze), and release 1.1's change as a patch to it; the testbench and
-the patched testbench with coverage and mutants in CI, the slot proof and
-the proofs behind the two surviving mutants; synthesis and its equivalence
-proofs, the designed floorplan with scan insertion, placement, clock tree
-with its balance on the routed tree, routing, fill, ECO and GDS of both
-revisions; the saturation ECO on both released layouts; the 1.25 GHz grade
-of both revisions on release 1.1's outlines and pins, with its own
-constraints, grid and sign-off configurations, and its synthesis,
-placement, placed-netlist proof and early sign-off in CI; hand-off views
-with constraints that stand alone, read back; the strip's re-fit under its
-own sign-off configuration; the locked outline goals; own checks each seen
-to fail on a planted fault; and `make signoff` with `signoff run --release`
-of both revisions of releases 1.1 and 1.2, each in one clean checkout,
-recorded in `runs/signoff.csv`.
+RTL freeze), with release 1.1's change and release 1.3's revision field as
+patches to it; the testbench, independent of the clock ratio since run r24,
+with coverage and mutants in CI, the slot proof and the proofs behind the
+two surviving mutants; synthesis and its equivalence proofs, the designed
+floorplan with scan insertion, placement, clock tree with its balance on the
+routed tree, routing, fill, ECO and GDS of both revisions; the saturation
+ECO on both released layouts; the 1.25 GHz grade on release 1.1's outlines
+and pins; release 1.3's spare pool, revision field and planned `scan_en`
+tree in both revisions, with its synthesis, placement, placed-netlist proof,
+early sign-off, floorplan and scan check, scan shift and targets in CI;
+hand-off views with constraints that stand alone and a list of the spare
+cells, read back at SS, TT and FF; the strip's re-fit under its own sign-off
+configuration; own checks each seen to fail on a planted fault; and `make
+signoff` with `signoff run --release` of both revisions of releases 1.1,
+1.2 and 1.3, each in one clean checkout, recorded in `runs/signoff.csv`.
 
 Open:
 
-- The grade's thinnest margins are the strip's setup at SS, +15.8 ps on a
-  lane sum (`u_resample.u_lane[0].u_unit.sum_low`), and hold at FF,
-  +10.2 ps (base) and +10.3 ps (strip) on scan hops. In release 1.1 they are hold
-  at FF, +7.3 ps (base) and +10.8 ps (strip), and the strip's setup,
-  +15.9 ps on the path from the north pin `lp_valid` (run record r14).
-- The bench run at 800 ps fails two of its twelve runs on its own
-  assumptions: `test=registers` expects no `ERRORS.SATURATION` in a frame
-  of random samples, which clamps at 800 ps, and `test=saturation` expects
-  its APB accesses at the same core cycles in every step of its sweep,
-  which the clock ratio of 12.5 moves. The design and the model agree at
-  every register read. The bench is locked, so sign-off runs its tests on
-  the description's clock of 888 ps and only the power workload at 800 ps
-  (`make bench-800`, run record r21).
-- The grade base's clock arrives 11 to 21 ps earlier than release 1.1's and
-  the strip's 4 to 11 ps later, so a chip balanced to release 1.1 takes the
-  grade's arrival from its views (integration notes, section The 1.25 GHz
-  grade).
-- The bench sweeps a clearing write across a saturation event one core
-  cycle at a time, and one of two adjacent steps holds the collision, but
-  it can't tell which from the ports (run record r18).
+- Release 1.2's `scan_en` tree was timed from the mean clock arrival. From
+  the pin's clock edge its shortest branch arrives 110 ps (base) and 124 ps
+  (strip) before hold at FF allows, so a tester must change `scan_en` no
+  earlier than the mean clock arrival, or with the clocks stopped
+  (integration notes, section Scan and test mode). Release 1.2 stays as
+  released; release 1.3 fixes it.
+- Sign-off holds `scan_en` by case analysis in both modes, so the enable's
+  own paths are judged only by the project's `make scan-enable-tree`.
+- The thinnest margins of release 1.3 are the strip's setup at SS, +13.3 ps on a lane sum
+  (`u_resample.u_lane[1].u_unit.byte_sum` to `sum_high`), and hold at FF,
+  +10.2 ps in both revisions on scan hops; in release 1.2 the strip kept
+  +15.8 ps. Release 1.3's base
+  tree keeps 29.4 ps of skew at SS against the 30 ps bound, and misses the
+  balance aim of 26 ps, as release 1.2's did.
+- The planned `scan_en` tree costs 87 to 91 um2, against 53 to 65 um2 for
+  release 1.2's repaired trees.
+- The strip's 55.9% holds only with release 1.3 synthesized like release
+  1.2; synthesis stops if it is not, and the floorplan check fails a strip
+  above 56%.
+- The grade's clock arrives earlier or later than release 1.1's by up to
+  21 ps, so a chip balanced to release 1.1 takes the grade's arrival from
+  its views (integration notes, sections The 1.25 GHz grade and Release
+  1.3).
+- The bench's clearing-write sweep assumes that the bridge raises its
+  request at the setup edge, as the RTL does, and can't tell which of two
+  adjacent steps holds the collision (run records r18 and r24).
 - The mutants check draws little of the ECO's logic: over seeds 1 to 9 two
   mutants landed in the changed lines, both caught, and none in the errors
   register. At seed 6 the 1.0 bench misses the control bar, with nine
@@ -161,9 +212,10 @@ Open:
   runs it at 15, with its size, data and rates unchanged (run record r18).
 - DRC is judged by the command on about a fifth of each die's windows, and
   the markers of the rules that stock blocks break too (13 in release 1.1,
-  15 in release 1.2) are not judged.
+  15 in release 1.2, 14 in release 1.3) are not judged.
 - IR drop and power rest on typical-only SRAM views and the SRAM figures
   of the limits, and are estimates.
+- The change that uses the spares is not part of release 1.3.
 
 Runs and their records are in [runs/](runs/); the figures of every run that
 decided something are in `runs/runs.csv`.
@@ -185,9 +237,11 @@ proof and the mutant proofs, the four-state reset check of release 1.1,
 synthesis and its equivalence proof, the floorplan and placement, the placed
 netlist's equivalence proof, early sign-off on the placed layout, the
 floorplan and scan check, the scan shift simulation and the targets check,
-and then the grade's synthesis at 800 ps, floorplan and placement, placed
-netlist's proof, early sign-off under its own configuration, floorplan and
-scan check, scan shift and targets (`RELEASE=1.2`).
+and then release 1.3's bench at 800 ps in the simulator, its synthesis
+(built like release 1.2's) and the proof of its netlist against release
+1.2's RTL, floorplan and placement, placed netlist's proof, early sign-off
+under its own configuration, floorplan and scan check with the spare pool,
+scan shift and targets (`RELEASE=1.3`). Release 1.2 keeps `make signoff`.
 Other targets:
 
 | Target | What it does |
@@ -204,8 +258,11 @@ Other targets:
 | `make pins-compare` | pin comparison of the two revisions' floorplans |
 | `make signoff` | every stage to the views, the sign-off command whole (`signoff/mld_eco.toml`, or `signoff/mld_strip_eco.toml` for the strip), then the scan flush on the scan-inserted and final netlists, the four-state reset check, the targets, the clock-tree check and, for the strip, the finished pins against the base; fails unless all pass. `SIGNOFF_ARGS=--record` has the command record its figures |
 | `make views-readback` | reads the hand-off views back as an integrator would: the LEF abstract and each corner's Liberty at a small top, the pin file against the DEF, and at SS, TT and FF the netlist with its SPEF and the port slacks under the written constraints against the layout's own |
-| `make pins-release RELEASE=1.2` | the finished grade revision's pin file and die against release 1.1's |
-| `make bench-800 RELEASE=1.2` | every test of the bench on the grade's RTL at 800 ps, in the simulator |
+| `make pins-release RELEASE=1.2` | the finished grade revision's pin file and die against release 1.1's (also `RELEASE=1.3`) |
+| `make bench-800 RELEASE=1.3` | every test of the bench on the release's RTL at 800 ps, in the simulator (also `RELEASE=1.2`) |
+| `make eq-revision RELEASE=1.3` | proves release 1.3's synthesized netlist equal to release 1.2's RTL |
+| `make scan-enable-tree RELEASE=1.3` | levels, latency and slew of the `scan_en` tree, its hold at FF from the pin and its setup in scan shift, on every load |
+| `make revision-swap RELEASE=1.3` | moves revision bits to the other tie of their pair in a copy of the finished netlist and proves it against the RTL with the changed revision |
 | `make release-1.1-inputs` | writes the grade's inputs in `flow/release_1.1` (the base's sizing and both pin files) from a build of release 1.1; `make release-1.1-inputs-check` compares them with one |
 
 `RELEASE=1.0` on any of these builds and judges release 1.0 instead
@@ -213,6 +270,10 @@ Other targets:
 1.25 GHz grade in `build/g1250` (`signoff/mld_1250.toml` and
 `signoff/mld_1250_strip.toml`), whose `make signoff` adds the pin and die
 comparison with release 1.1 and, for the strip, the check of its inputs.
+`RELEASE=1.3` builds release 1.3 in `build/spare` (`signoff/mld_spare.toml`
+and `signoff/mld_spare_strip.toml`), whose `make signoff` also builds
+release 1.2's base and adds the `scan_en` tree check and the revision
+proof.
 Release 1.1 is the default. `build/` holds every output and is never
 committed.
 
