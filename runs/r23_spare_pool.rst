@@ -212,7 +212,7 @@ following, and the flow and checks changed (commit 3300241):
   eight bits (0xFE) and bit 1 alone (0x03) in a copy of the finished
   netlist, and proves each copy equal to the RTL with the changed revision.
   The proof needs hints from a synthesis of the changed RTL: with the
-  unchanged RTL's hints eqcheck gave no answer. With bit 1 moved ahead of
+  unchanged RTL's hints the proof gave no answer. With bit 1 moved ahead of
   the check it reports the netlist not equivalent.
 * Synthesis now stops unless it builds every operator like release 1.2, and
   the floorplan check's densities leave fill and decap out, so they hold on
