@@ -6,7 +6,9 @@ include tools/tools.mk
 # is the 1.25 GHz grade: release 1.1's sources laid out afresh at 800 ps in
 # release 1.1's outlines and on its pins, in a build folder of its own.
 # RELEASE=1.3 is the grade again, with a spare-cell pool and a revision field
-# that metal alone can change, in build/spare.
+# that metal alone can change, in build/spare. RELEASE=1.3.1 adds a register
+# bit to release 1.3's finished layouts with the spares, in metal alone, in
+# build/metal.
 VARIANT ?= base
 RELEASE ?= 1.1
 BUILD_ROOT ?= build
@@ -17,15 +19,17 @@ CONFIG_1.0 := $(if $(filter strip,$(VARIANT)),signoff/mld_strip.toml,signoff/mld
 CONFIG_1.1 := $(if $(filter strip,$(VARIANT)),signoff/mld_strip_eco.toml,signoff/mld_eco.toml)
 CONFIG_1.2 := $(if $(filter strip,$(VARIANT)),signoff/mld_1250_strip.toml,signoff/mld_1250.toml)
 CONFIG_1.3 := $(if $(filter strip,$(VARIANT)),signoff/mld_spare_strip.toml,signoff/mld_spare.toml)
+CONFIG_1.3.1 := $(if $(filter strip,$(VARIANT)),signoff/mld_metal_strip.toml,signoff/mld_metal.toml)
 SIGNOFF_CONFIG := $(CONFIG_$(RELEASE))
-$(if $(SIGNOFF_CONFIG),,$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3, not $(RELEASE)))
-GRADE_RELEASES := 1.2 1.3
+$(if $(SIGNOFF_CONFIG),,$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.3.1, not $(RELEASE)))
+GRADE_RELEASES := 1.2 1.3 1.3.1
+SPARE_RELEASES := 1.3 1.3.1
 
 # The grade's layouts, its sources and its constraints. The layout scripts
 # take the grade from MLD_GRADE, and the spare pool from MLD_SPARES.
 ifneq ($(filter $(RELEASE),$(GRADE_RELEASES)),)
 export MLD_GRADE := 1250
-LAYOUT_ROOT := $(BUILD_ROOT)/$(if $(filter 1.3,$(RELEASE)),spare,g1250)
+LAYOUT_ROOT := $(BUILD_ROOT)/$(if $(filter 1.3.1,$(RELEASE)),metal,$(if $(filter 1.3,$(RELEASE)),spare,g1250))
 FUNC_SDC := constraints/mld_1250_func.sdc
 SHIFT_SDC := constraints/mld_1250_shift.sdc
 else
@@ -34,7 +38,8 @@ LAYOUT_ROOT := $(BUILD_ROOT)
 FUNC_SDC := constraints/mld_func.sdc
 SHIFT_SDC := constraints/mld_shift.sdc
 endif
-export MLD_SPARES := $(if $(filter 1.3,$(RELEASE)),1,0)
+export MLD_SPARES := $(if $(filter $(RELEASE),$(SPARE_RELEASES)),1,0)
+export MLD_METAL := $(if $(filter 1.3.1,$(RELEASE)),1,0)
 OUT := $(LAYOUT_ROOT)/$(VARIANT)
 SIGNOFF_ARGS ?=
 SIGNOFF := env -u MLD_SCAN_ENABLE_FREE signoff
@@ -63,6 +68,12 @@ SPARE_SRC := $(BUILD_ROOT)/spare/src
 SPARE_RTL := $(foreach file,$(RTL),$(if $(filter rtl/mld_regs.sv,$(file)),$(SPARE_SRC)/rtl/mld_revision.sv) $(SPARE_SRC)/$(file))
 SPARE_PATCHES := spare/revision_rtl.patch
 
+# Release 1.3.1's sources are release 1.3's with the saturation mask and
+# revision 0x02 on top.
+METAL_SRC := $(BUILD_ROOT)/metal/src
+METAL_RTL := $(subst $(SPARE_SRC)/,$(METAL_SRC)/,$(SPARE_RTL))
+METAL_PATCHES := eco/mask_saturation_rtl.patch $(wildcard eco/mask_saturation_bench.patch)
+
 # Release 1.1's outline, macro row and pins are inputs of the grade, kept in
 # flow/release_1.1 as copies of the files that release 1.1's build writes:
 # the base's sizing and each revision's hand-off pin file. make
@@ -81,9 +92,11 @@ RELEASE_RTL_1.0 := $(RTL)
 RELEASE_RTL_1.1 := $(ECO_RTL)
 RELEASE_RTL_1.2 := $(GRADE_RTL)
 RELEASE_RTL_1.3 := $(SPARE_RTL)
+RELEASE_RTL_1.3.1 := $(METAL_RTL)
 RELEASE_RTL := $(RELEASE_RTL_$(RELEASE))
 RELEASE_SRC_1.2 := $(GRADE_SRC)
 RELEASE_SRC_1.3 := $(SPARE_SRC)
+RELEASE_SRC_1.3.1 := $(METAL_SRC)
 RELEASE_SRC := $(RELEASE_SRC_$(RELEASE))
 # Synthesis reads the RTL of release 1.0 for releases 1.0 and 1.1, whose
 # layouts are release 1.0's, and each grade release's own for the grade.
@@ -111,7 +124,7 @@ endef
 # Release 1.3 changes release 1.2's text by a few lines, and is built like
 # release 1.2 from the choices that its synthesis wrote. Without them the
 # netlist came out 1,796 cells and 126 um2 larger.
-SYNTH_LIKE := $(if $(filter 1.3,$(RELEASE)),$(BUILD_ROOT)/g1250/base/synth/choices.txt)
+SYNTH_LIKE := $(if $(filter $(RELEASE),$(SPARE_RELEASES)),$(BUILD_ROOT)/g1250/base/synth/choices.txt)
 
 $(OUT)/synth.inputs: $(SYNTH_RTL) $(SYNTH_LIKE) FORCE
 	$(call stamp,$(SYNTH_RTL) $(SYNTH_LIKE) $(FUNC_SDC) $(SYNTH_INPUTS),$(TOOL_VERSIONS))
@@ -276,12 +289,27 @@ $(BUILD_ROOT)/spare/base/floorplan.png: $(BUILD_ROOT)/spare/base/final.def scrip
 doc/images/floorplan_spare_base.png: $(BUILD_ROOT)/spare/base/floorplan.png
 	convert $< -resize 800x -colors 64 $@
 
+# Release 1.3.1's change in each revision: the cluster that it took and the
+# nets that it routed, drawn from the finished DEF of a run with
+# RELEASE=1.3.1, which this rule never rebuilds.
+$(BUILD_ROOT)/metal/%/metal_change.png: $(BUILD_ROOT)/metal/%/final.def scripts/metal_picture.py
+	$(PYTHON_EXE) scripts/metal_picture.py --def $< --lef $(GDS_LEFS) --nets $(@D)/nets.txt --binding $(@D)/binding.txt \
+	  --out $@ > $(@D)/metal_picture.log 2>&1 || { tail -20 $(@D)/metal_picture.log; exit 1; }
+	@grep -E '^PICTURE' $(@D)/metal_picture.log
+
+doc/images/metal_change_%.png: $(BUILD_ROOT)/metal/%/metal_change.png
+	convert $< -resize 1000x -colors 64 $@
+
 # CONTINUOUS INTEGRATION
 # A step named target@VAR=value runs with that setting: release 1.3's steps
 # run with RELEASE=1.3. Release 1.2 keeps make signoff, and its synthesis
-# runs on the way, since release 1.3 is synthesized like it.
+# runs on the way, since release 1.3 is synthesized like it. Release 1.3.1
+# brings its bench at 800 ps, with coverage and mutants. Its cone, binding
+# and their proof need release 1.3's finished layout, which does not fit
+# the run's time, so they run in make signoff.
 CI_STEPS := bench bench-eco formal xcheck synth eq place eq-place early check-floorplan scan-flush targets \
-  $(addsuffix @RELEASE=1.3,bench-800 synth eq-revision place eq-place early check-floorplan scan-flush targets)
+  $(addsuffix @RELEASE=1.3,bench-800 synth eq-revision place eq-place early check-floorplan scan-flush targets) \
+  bench-800@RELEASE=1.3.1 bench-metal
 
 ci:
 	@passed=0; failed=0; \
@@ -324,13 +352,25 @@ endif
 endif
 # Release 1.3 plans the scan_en tree's latency, and its check judges it.
 # The revision field is proved to change by metal alone.
-ifeq ($(RELEASE),1.3)
+ifneq ($(filter $(RELEASE),$(SPARE_RELEASES)),)
 SIGNOFF_OWN += scan-enable-tree revision-swap
+endif
+# Release 1.3.1 proves its finished netlist against the patched RTL, and
+# lists the masks that differ from release 1.3's.
+ifeq ($(RELEASE),1.3.1)
+SIGNOFF_OWN += eq-metal changed-masks compare-wiring metal-timing
+endif
+# The floorplan check runs on the placed layout of every release, and on
+# the finished one where a spare pool is to be judged.
+SIGNOFF_OWN += check-floorplan
+ifneq ($(filter $(RELEASE),$(SPARE_RELEASES)),)
+SIGNOFF_OWN += check-floorplan@CHECK_DESIGN=$(LAYOUT_DIR)/final.def
 endif
 
 SIGNOFF_INPUTS_1.1 := $(ECO_SRC)/design.json $(ECO_ROOT)/synth.v
 SIGNOFF_INPUTS_1.2 := $(GRADE_SRC)/design.json $(if $(filter base,$(VARIANT)),$(RELEASE_1.1_BASE))
 SIGNOFF_INPUTS_1.3 := $(SPARE_SRC)/design.json $(if $(filter base,$(VARIANT)),$(RELEASE_1.2_BASE))
+SIGNOFF_INPUTS_1.3.1 := $(METAL_SRC)/design.json $(LAYOUT_ROOT)/base/synth.v $(BUILD_ROOT)/spare/$(VARIANT)/final.def
 
 signoff: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/views.done $(SIGNOFF_INPUTS_$(RELEASE))
 	@mkdir -p $(dir $(SIGNOFF_LOG))
@@ -375,7 +415,68 @@ $(SPARE_SRC)/design.json: $(ECO_PATCHES) $(GRADE_PATCHES) $(SPARE_PATCHES) scrip
 
 $(SPARE_RTL): $(SPARE_SRC)/design.json
 
-ifeq ($(RELEASE),1.3)
+# RELEASE 1.3.1
+$(METAL_SRC)/design.json: $(ECO_PATCHES) $(GRADE_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) scripts/patch_sources.py design.json $(RTL) $(BENCH) $(MODELS)
+	python3 scripts/patch_sources.py --out $(METAL_SRC) --patch $(ECO_PATCHES) $(GRADE_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) \
+	  --sdc constraints/mld_1250_func.sdc --period clk=0.8
+
+$(METAL_RTL): $(METAL_SRC)/design.json
+
+.PHONY: metal-sources eq-metal changed-masks
+metal-sources: $(METAL_SRC)/design.json
+
+# make eq-metal RELEASE=1.3.1 [VARIANT=strip] proves the finished netlist
+# equal to the patched RTL. The proof's copy gives the flop that holds
+# CTRL.MASK_SATURATION the register's name in the patched RTL's synthesis,
+# since the proof found no pairing of registers under its spare name.
+ifeq ($(RELEASE),1.3.1)
+$(LAYOUT_DIR)/proof.v: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/binding.txt scripts/name_register.py
+	python3 scripts/name_register.py --netlist $(LAYOUT_DIR)/final.v --instance $$(awk '$$1 == "mask" {print $$2}' $(LAYOUT_DIR)/binding.txt) \
+	  --name '$(METAL_REGISTER)' --out $@
+
+$(LAYOUT_DIR)/eq-metal.pass: $(LAYOUT_DIR)/proof.v $(LAYOUT_ROOT)/base/synth.v $(EQUIV_INPUTS)
+	@echo "$(EQUIV) $(LAYOUT_DIR)/eq-metal $< ..."
+	@$(EQUIV) $(LAYOUT_DIR)/eq-metal $< $(LAYOUT_ROOT)/base/synth/stages $(LAYOUT_ROOT)/base/synth/libraries.txt $(METAL_RTL) \
+	  || { echo "EQ-METAL $(VARIANT): the finished netlist is not proved equal to the patched RTL"; exit 1; }
+	@echo "EQ-METAL $(VARIANT): the finished netlist is equal to the patched RTL"
+	touch $@
+endif
+
+eq-metal: $(if $(filter 1.3.1,$(RELEASE)),$(LAYOUT_DIR)/eq-metal.pass)
+	@test "$(RELEASE)" = 1.3.1 || { echo "eq-metal needs RELEASE=1.3.1"; exit 1; }
+
+# make metal-timing RELEASE=1.3.1 [VARIANT=strip] times the paths through
+# the change at SS, TT and FF in both modes, each in a session of its own,
+# and fails on a negative slack there.
+.PHONY: metal-timing
+metal-timing: $(if $(filter 1.3.1,$(RELEASE)),$(LAYOUT_DIR)/eco.done) scripts/metal_timing.tcl
+	@test "$(RELEASE)" = 1.3.1 || { echo "metal-timing needs RELEASE=1.3.1"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)/checks
+	@failed=0; \
+	for corner in SS TT FF; do for mode in func shift; do \
+	  log=$(LAYOUT_DIR)/checks/metal_timing_$${mode}_$$corner.log; \
+	  TIMING_CORNER=$$corner TIMING_MODE=$$mode $(PNR) scripts/metal_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^TIMING' $$log || { tail -5 $$log; failed=1; }; \
+	done; done; \
+	exit $$failed
+
+# make compare-wiring RELEASE=1.3.1 [VARIANT=strip] compares every net's
+# metal in the finished DEF with release 1.3's, and fails if a net that the
+# change does not list has moved.
+.PHONY: compare-wiring
+compare-wiring: $(if $(filter 1.3.1,$(RELEASE)),$(LAYOUT_DIR)/eco.done) scripts/compare_wiring.py
+	@test "$(RELEASE)" = 1.3.1 || { echo "compare-wiring needs RELEASE=1.3.1"; exit 1; }
+	python3 scripts/compare_wiring.py --before $(BUILD_ROOT)/spare/$(VARIANT)/final.def --after $(LAYOUT_DIR)/final.def \
+	  --route $(LAYOUT_DIR)/nets.txt
+
+# make changed-masks RELEASE=1.3.1 [VARIANT=strip] compares the finished GDS
+# with release 1.3's layer by layer, and fails if a base layer differs.
+changed-masks: $(if $(filter 1.3.1,$(RELEASE)),$(LAYOUT_DIR)/final.gds $(BUILD_ROOT)/spare/$(VARIANT)/final.gds) scripts/compare_masks.py
+	@test "$(RELEASE)" = 1.3.1 || { echo "changed-masks needs RELEASE=1.3.1"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_masks.py --old $(BUILD_ROOT)/spare/$(VARIANT)/final.gds --new $(LAYOUT_DIR)/final.gds \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(LAYOUT_DIR)/views/mld_top.masks.csv
+
+ifneq ($(filter $(RELEASE),$(SPARE_RELEASES)),)
 $(RELEASE_1.2_BASE):
 	$(MAKE) --no-print-directory RELEASE=1.2 VARIANT=base eco
 
@@ -402,17 +503,22 @@ eq-revision: $(if $(filter 1.3,$(RELEASE)),$(LAYOUT_ROOT)/base/eq-revision.pass)
 REVISION_MASKS := ff 02
 
 .PHONY: revision-swap
-revision-swap: $(LAYOUT_DIR)/eco.done $(SPARE_SRC)/design.json scripts/swap_revision.py $(EQUIV_INPUTS)
-	@test "$(RELEASE)" = 1.3 || { echo "revision-swap needs RELEASE=1.3"; exit 1; }
+# Release 1.3.1 swaps from its own revision, 0x02, in the proof's copy of
+# its netlist (see eq-metal).
+REVISION_NETLIST = $(if $(filter 1.3.1,$(RELEASE)),$(LAYOUT_DIR)/proof.v,$(LAYOUT_DIR)/final.v)
+
+revision-swap: $(LAYOUT_DIR)/eco.done $(RELEASE_SRC)/design.json scripts/swap_revision.py $(EQUIV_INPUTS) \
+  $(if $(filter 1.3.1,$(RELEASE)),$(LAYOUT_DIR)/proof.v)
+	@test -n "$(filter $(RELEASE),$(SPARE_RELEASES))" || { echo "revision-swap needs RELEASE=1.3 or 1.3.1"; exit 1; }
 	@failed=""; \
 	for mask in $(REVISION_MASKS); do \
 	  dir=$(LAYOUT_DIR)/revision-$$mask; rm -rf $$dir; mkdir -p $$dir; \
-	  python3 scripts/swap_revision.py --netlist $(LAYOUT_DIR)/final.v --mask $$mask --out $$dir/final.v \
-	    --sources $(SPARE_SRC) --sources-out $$dir/src || { failed="$$failed $$mask"; continue; }; \
-	  SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTH) $$dir/hints $(subst $(SPARE_SRC),$$dir/src,$(SPARE_RTL)) \
+	  python3 scripts/swap_revision.py --netlist $(REVISION_NETLIST) --mask $$mask --out $$dir/final.v \
+	    --sources $(RELEASE_SRC) --sources-out $$dir/src || { failed="$$failed $$mask"; continue; }; \
+	  SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTH) $$dir/hints $(subst $(RELEASE_SRC),$$dir/src,$(RELEASE_RTL)) \
 	    > $$dir/hints.log 2>&1 || { tail -5 $$dir/hints.log; failed="$$failed $$mask"; continue; }; \
 	  if $(EQUIV) $$dir/eq $$dir/final.v $$dir/hints/synth/stages $$dir/hints/synth/libraries.txt \
-	    $(subst $(SPARE_SRC),$$dir/src,$(SPARE_RTL)) > $$dir/eq.log 2>&1; then \
+	    $(subst $(RELEASE_SRC),$$dir/src,$(RELEASE_RTL)) > $$dir/eq.log 2>&1; then \
 	    echo "REVISION mask $$mask: moved netlist equal to the RTL with the changed revision"; \
 	  else tail -5 $$dir/eq.log; echo "REVISION mask $$mask: FAIL"; failed="$$failed $$mask"; fi; \
 	done; \
@@ -472,6 +578,12 @@ pins-release: $(LAYOUT_DIR)/views.done scripts/compare_outline.tcl
 	fi
 
 eco-sources: $(ECO_SRC)/design.json
+
+# make bench-metal runs the bench with coverage and mutants on release
+# 1.3.1's sources, at the grade's clock.
+.PHONY: bench-metal
+bench-metal: $(METAL_SRC)/design.json
+	$(SIGNOFF) run signoff/mld_metal.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(BUILD_ROOT)/signoff/bench-metal
 
 bench-eco: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(CONFIG_1.1) -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(BUILD_ROOT)/signoff/bench-eco-$(VARIANT)

@@ -469,3 +469,66 @@ them. The rows below give the findings and how each is covered.
      - Bring both up to release 1.3.
      - Integration notes, section Release 1.3; floorplan notes, section
        Spare pool
+
+Metal-only change review
+------------------------
+
+The plan of release 1.3.1 was reviewed with the requirements, the whole
+plan and a fresh build of release 1.3's base before work on it began. Every
+finding stands and is covered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Rebuilt from register outputs alone, as release 1.1's cone was, the
+       ``CTRL`` write select ANDs 14 inputs, and the change needs about 20
+       two-input steps, three clusters.
+     - high
+     - Build the cone on the released netlist's own nets, traced back from
+       the D pins of ``u_regs.run``, ``ack_rdata[1]`` and ``errors[4]``,
+       each with the function it must have in the proof.
+     - ``make cone-proof``: each traced net's function proved over all
+       values of its 15 inputs, the edited start netlist proved equal to the
+       patched RTL; one flop and seven gates bound in each revision (run
+       records r26 and r27)
+   * - M2
+     - The cluster nearest the ``CTRL`` register in release 1.3's base,
+       ``b0_02``, leaves 100 of the band's registers up to 32.5 um from a
+       whole cluster once it is used, and the floorplan check fails any
+       spare gate that drives a net or leaves its tie.
+     - high
+     - Take the nearest cluster whose use leaves every band register in
+       reach; the floorplan check reads the binding file and measures reach
+       over the clusters still whole.
+     - ``scripts/metal_binding.tcl`` (``b0_02`` refused with 100 registers
+       out of reach, ``b1_03`` taken in the base, ``b1_02`` in the strip);
+       the floorplan check of both changed layouts, with a planted fault (a
+       bound cell left out of the binding file)
+   * - M3
+     - Runs r22 and r25 recorded the DEF digests of releases 1.1 and 1.2
+       only, and ``RELEASE=1.3.1`` would otherwise have built another start
+       (without release 1.2's choices synthesis gives 1,796 more cells).
+     - medium
+     - Record release 1.3's DEF and GDS digests, build the start by a
+       sub-make with ``RELEASE=1.3``, and stop the change when its start
+       differs.
+     - ``flow/release_1.3/final_digests.txt`` and the start check of every
+       ``make signoff RELEASE=1.3.1``, with a planted fault (a changed
+       start); run r27
+   * - M4
+     - Release 1.1's incremental route moved 43 (base) and 53 (strip)
+       released nets that it did not touch, clock trunks among them, and
+       ``clock_tree`` compares cells, places and sinks, not wires.
+     - medium
+     - Route the changed nets in a scratch design in which every other net
+       is a special net of its own wires, and splice only their wiring back.
+     - The splice's comparison of every held net's metal; sign-off
+       ``frozen`` with ``nets_rerouted`` against its goal in both revisions
+       (run r27)

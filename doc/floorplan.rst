@@ -527,3 +527,116 @@ routed base the tree's latency at FF is 208 to 263 ps and the worst hold
 39.3 ps. Slew at SS is held to 150 ps on every pin that the tree drives.
 The tree costs 87 um2, against 53 um2 for release 1.2's repaired tree in
 the base.
+
+Metal-only change (release 1.3.1)
+---------------------------------
+
+Release 1.3.1 takes one cluster of the pool in each revision for
+``CTRL.MASK_SATURATION`` and moves revision bits 0 and 1 to their other tie.
+No cell is placed, sized, added or removed, so the floorplan, the rows, the
+fill and the clock tree are release 1.3's.
+
+The cone
+~~~~~~~~
+
+``make cone-proof RELEASE=1.3.1`` traces the cone on the start's netlist
+(``scripts/metal_cone.py``). Its nets are the same in both revisions, since
+the strip keeps the base's logic, except for the reset, which comes from a
+buffer of the reset tree that the re-fit rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Base
+     - Strip
+     - Traced from
+   * - write select, inverted
+     - ``_041198_``
+     - ``_041198_``
+     - ``u_regs.run``
+   * - ``CTRL`` decode
+     - ``_013989_``
+     - ``_013989_``
+     - ``u_regs.run``
+   * - read access
+     - ``_013817_``
+     - ``_013817_``
+     - ``u_regs.ack_rdata[1]``
+   * - reset
+     - ``net5053``
+     - ``net7402``
+     - ``u_regs.errors[4]``
+   * - read word bit 1, inverted
+     - ``_014029_``
+     - ``_014014_``
+     - ``u_regs.ack_rdata[1]``
+   * - saturation event, inverted
+     - ``net2062``
+     - ``net2062``
+     - ``u_regs.errors[4]``
+   * - request data bit 1, inverted
+     - ``_000261_``
+     - ``_000261_``
+     - ``u_apb.req_wdata[1]``'s output
+
+Several nets carry the reset with the right polarity, and the edits take
+the one whose driver stands nearest the cluster (21.8 um in the base, 3.3 um
+in the strip). Read word bit 1 enters ``ack_rdata[1]`` through an ``AND5``
+of five terms, and the change can be made at its output or at any of its
+inputs. It is made where the start has the most setup slack at SS
+(``slack.log``: 198.6 ps in the base, 231.1 ps in the strip, against 146.7
+ps and 162.1 ps at the output), since the cluster's gate and the detour to
+the cluster come in series with it.
+
+Choice of the cluster
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/metal_binding.tcl`` ranks the whole clusters that hold the cone's
+mix by their distance to the change, the sum of the distances from the
+cluster's centre to ``u_regs.run`` and to ``u_regs.errors[4]``, and takes the
+first whose use leaves every band register within 25 um of a whole cluster
+and 50 um of a second. Reach is measured to the far corner of a cluster's
+box, as the floorplan check does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Cluster
+     - Distance
+     - Reach, whole pool
+     - Reach after the change
+     - Nearer clusters refused
+   * - Base
+     - ``b1_03``
+     - 36.1 um
+     - 23.7 um, second 38.9 um
+     - 23.9 um, second 38.9 um
+     - none
+   * - Strip
+     - ``b1_02``
+     - 33.6 um
+     - 22.6 um, second 37.0 um
+     - 22.8 um, second 37.0 um
+     - none
+
+The band's middle row is chosen in both revisions. Taking a cluster of the
+bottom row (``b0_02``, ``b0_03``) leaves 60 to 100 band registers up to
+32.5 um from a whole cluster, since the row below the band has no cluster.
+The binding file names the cluster and the cell of each role, and the
+floorplan check reads it: the bound cells may drive nets and leave their
+tie, the other spares must not, and the reach is measured over the 32
+clusters that stay whole.
+
+Routing with the other nets held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 21 nets whose pins change (7 new, 14 existing) lose their wires, and a
+scratch design is written in which every other net is a special net whose
+shapes are its wires. Special nets carry no non-default rule, so blockages
+grown by the difference between the clock rule's spacing and the layer's
+keep the clock trunks' spacing on M4 to M7. The router routes the 18 nets
+that have more than one pin, and only their wires are spliced back. The
+splice fails if any other net's metal differs, or if a new wire comes
+closer to a clock wire than the clock rule allows.

@@ -185,6 +185,45 @@ The base's clock arrives 3 to 8 ps later than release 1.2's and the
 strip's 4 to 10 ps earlier. Sign-off holds every port register within
 7.4 ps of the mean in both revisions, in a window of 40 ps.
 
+Release 1.3.1: saturation mask in metal
+---------------------------------------
+
+Release 1.3.1 is release 1.3's finished layout of each revision with one
+register bit added in metal alone (Gallegos-MLD specification, section
+Saturation mask as a metal-only change). It drops in for release 1.3, and so
+for releases 1.2 and 1.1: outline, ports, pins, supplies, clocks, budgets
+and the clock tree are release 1.3's, and every cell stands where it stood.
+``make views RELEASE=1.3.1`` writes its views into ``build/metal/base/views``
+and ``build/metal/strip/views`` under the same names. The spare list gains a
+column that names the role of each spare that the change took. ``make
+changed-masks RELEASE=1.3.1`` writes ``mld_top.masks.csv`` beside the views:
+every GDS layer with its difference from release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.3.1
+   * - ``ID``
+     - 0x4D4C4401
+     - 0x4D4C4402
+   * - ``CTRL``
+     - bit 0 ``RUN``
+     - bit 0 ``RUN``, bit 1 ``MASK_SATURATION`` (reset 0)
+   * - Masks
+     - 
+     - @MASKS@
+   * - Spare pool
+     - 33 clusters and two ``pclk`` flops
+     - 32 whole clusters and two ``pclk`` flops; the base took ``b1_03`` and
+       the strip ``b1_02``
+   * - Scan chains
+     - 1,362 flops each
+     - unchanged; the mask's flop is the spare flop, in its place on its chain
+
+@TIMING@
+
 Outline and pins
 ----------------
 

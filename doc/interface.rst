@@ -237,12 +237,12 @@ through ``COMMIT``.
      - ``ID``
      - RO
      - 0x4D4C4401
-     - 31:8 block identifier; 7:0 revision, 0x01 (from tie cells in release 1.3)
+     - 31:8 block identifier; 7:0 revision, 0x01 (from tie cells in release 1.3, 0x02 in release 1.3.1)
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - 0: ``RUN``
+     - 0: ``RUN``; 1: ``MASK_SATURATION`` (release 1.3.1)
    * - 0x008
      - ``STATUS``
      - RO
@@ -369,6 +369,16 @@ event and a clearing write meet in one core cycle, the bit stays set.
 
 ``ERRORS`` is reset by ``rst_n`` with the rest of the core. ``SATURATION``
 came with release 1.1, and in release 1.0 bit 4 reads 0.
+
+Release 1.3.1 adds ``CTRL.MASK_SATURATION`` (bit 1, reset 0 by ``rst_n``).
+While it is 1, a clamped result does not set ``ERRORS.SATURATION``. The clamp
+itself, the other error bits and ``CTRL.RUN`` are unchanged, and a bit that is
+already set stays set until it is cleared. The mask acts where the event
+enters ``ERRORS``, so an event that reaches ``ERRORS`` in the core cycle of a
+``CTRL`` write is judged by the mask's value before that write. A write to
+``CTRL`` writes both bits. Clearing the mask does not bring back events that
+were masked. In releases before 1.3.1, bit 1 of ``CTRL`` reads 0 and ignores
+writes.
 
 ``SATURATION`` reads 1 from the core cycle in which the output beat that
 carries the clamped sample is first presented with ``m_axis_tvalid`` high,

@@ -765,3 +765,97 @@ What changes against release 1.2
 * The design description clocks the bench at 800 ps, so sign-off runs every
   test at the grade's clock.
 
+
+Saturation mask as a metal-only change (release 1.3.1)
+------------------------------------------------------
+
+Release 1.3.1 adds ``CTRL.MASK_SATURATION`` and sets the revision to 0x02,
+in metal alone, on release 1.3's finished layout of each revision. Ground
+processing of ship and harbour scenes sees the resampler clamp on strong
+point targets in most frames, and the payload software treats any set bit
+of ``ERRORS`` as a frame fault. The clamp stays, and its flag becomes
+maskable. Releases 1.0 to 1.3 stay as released.
+
+Function
+~~~~~~~~
+
+``CTRL`` bit 1 is ``MASK_SATURATION``, read and write, reset to 0 by
+``rst_n``. While it is 1, a clamped result does not set
+``ERRORS.SATURATION``. The clamp, the other error bits and ``CTRL.RUN`` are
+unchanged, and a write to ``CTRL`` writes both bits. The mask acts where the
+event enters ``ERRORS``, so an event that reaches ``ERRORS`` in the core
+cycle of a ``CTRL`` write is judged by the mask's value before the write.
+``ID`` reads 0x4D4C4402. The RTL change is a patch on release 1.3's
+sources, which stay as they are.
+
+What a metal-only change may touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base layers of release 1.3 are kept. Every cell, fill and tap cells
+included, keeps its master, place and orientation, and no cell is added,
+removed or sized. The change may only connect spare cells of the pool,
+split existing nets at their loads, move revision bits to the other tie of
+their pair, and route the nets whose pins change. Every other net keeps its
+wires, clock nets included. The supply grid on M8 and M9 and its vias do not
+change, and no new signal wire uses M1. A GDS layer below M1's routing that
+differs from release 1.3's fails the change.
+
+The cone
+~~~~~~~~
+
+The new logic is written on nets that the released netlist already has,
+found by tracing back from the D pins of ``u_regs.run``,
+``u_regs.ack_rdata[1]`` and ``u_regs.errors[4]`` and taking the net with
+the wanted function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traced net
+     - Function
+   * - write select, inverted
+     - not (``state`` is EXEC and ``req_write`` and the word is ``CTRL``)
+   * - ``CTRL`` decode
+     - ``req_addr[11:2]`` is ``CTRL``'s word
+   * - read access
+     - ``state`` is EXEC and not ``req_write``
+   * - reset
+     - the core reset (``rst``)
+   * - read word bit 1, inverted
+     - one input of the ``AND5`` that forms the complement of bit 1 of the
+       word that ``ack_rdata`` takes, or its output
+   * - saturation event
+     - the resampler's saturation event, at the point where it enters
+       ``ERRORS`` bit 4 (inverted)
+
+The mask is held in a spare ``SDFHx1``, whose only output is ``QN``, so
+the cone reads the mask inverted. It is one flop and seven gates, one
+cluster's worth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - ``SDFHx1``
+     - the mask register, D from ``NOR2`` below
+   * - ``INVx1``
+     - write select, from its traced complement
+   * - ``AOI22x1``
+     - the hold or write mux: write select and request data bit 1, or its
+       complement and the mask
+   * - ``INVx1``, ``NOR2x1``
+     - the mux inverted, then cleared by the core reset
+   * - ``NAND2x1``
+     - ``CTRL`` read decode from the read access and the ``CTRL`` decode
+   * - ``AO22x1``
+     - read word bit 1: the traced inverted bit, ANDed with the read decode
+       or the inverted mask
+   * - ``NAND2x1``
+     - the masked saturation event, inverted, in place of the traced one
+
+The functions of the write select, the ``CTRL`` decode, the read access
+and the reset are proved over every value of their 15 inputs. The two
+points where a net is split are found by simulation on random values, and
+the cone as a whole, on those nets, is proved equal to the patched RTL
+before the layout is touched.

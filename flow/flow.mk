@@ -16,8 +16,10 @@ FLOORPLAN_INPUTS := $(OUT)/synth.v
 else
 FLOORPLAN_INPUTS := $(LAYOUT_ROOT)/base/final.v $(LAYOUT_ROOT)/base/sizing.tcl $(LAYOUT_ROOT)/base/pins.csv
 
+ifneq ($(RELEASE),1.3.1)
 $(LAYOUT_ROOT)/base/final.v $(LAYOUT_ROOT)/base/sizing.tcl $(LAYOUT_ROOT)/base/pins.csv &: FORCE
 	$(MAKE) --no-print-directory VARIANT=base eco
+endif
 endif
 
 # The grade keeps release 1.1's outline, macro row and pins, which are its
@@ -34,6 +36,27 @@ ECO_OUT = $(BUILD_ROOT)/eco/$(VARIANT)
 
 .PHONY: floorplan place picture
 
+# Layout stages leave scan_en free in the functional constraints, so that
+# shift paths get hold repair too, and take the options that only the
+# present layout tool has from tools/.
+LAYOUT_ENV := MLD_SCAN_ENABLE_FREE=1 LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL)
+STAGE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/reports.tcl flow/fill.tcl $(LAYOUT_TOOL_TCL)
+layout_setting = $(shell printf 'source flow/settings.tcl\nputs [set $(1)]\n' | FLOW_VARIANT=$(VARIANT) tclsh)
+
+# run_stage NAME SCRIPT [SETTINGS] runs one stage into NAME.log and prints its figures.
+define run_stage
+	@echo "$(3) $(LAYOUT_ENV) $(PNR) $(2) > $(OUT)/$(1).log"
+	@start=$$(date +%s); \
+	  $(3) $(LAYOUT_ENV) $(PNR) $(2) > $(OUT)/$(1).log 2>&1 || { tail -20 $(OUT)/$(1).log; exit 1; }; \
+	  echo "STAGE $(1) took $$(($$(date +%s) - start)) s" >> $(OUT)/$(1).log
+	@grep -E '^STAGE' $(OUT)/$(1).log
+endef
+
+# Release 1.3.1 builds no stage of its own up to the finished layout: it
+# changes release 1.3's in metal, by the stages of flow/metal.mk.
+ifeq ($(RELEASE),1.3.1)
+include flow/metal.mk
+else
 # FLOORPLAN
 $(OUT)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS) $(FLOORPLAN_SCRIPTS),$(TOOL_VERSIONS))
@@ -64,31 +87,11 @@ $(PLACE_OUTPUTS) &: $(OUT)/place.inputs
 
 place: $(OUT)/place.def
 
-# PICTURE
-$(OUT)/place.png: $(OUT)/place.def scripts/layout_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ $(LAYOUT_VIEWER) scripts/layout_picture.tcl > $(OUT)/picture.log 2>&1 \
-	  || { tail -20 $(OUT)/picture.log; exit 1; }
-	@test -s $@
-
-picture: $(OUT)/place.png
-
 # CLOCK TREE, ROUTING AND FINISHING
 # Each stage reads the database of the one before and writes its own, so a
 # change restarts at the stage that changed. These stages leave scan_en free
 # in the functional constraints, so that shift paths get hold repair too,
 # and take the options that only the present layout tool has from tools/.
-LAYOUT_ENV := MLD_SCAN_ENABLE_FREE=1 LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL)
-STAGE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/reports.tcl flow/fill.tcl $(LAYOUT_TOOL_TCL)
-layout_setting = $(shell printf 'source flow/settings.tcl\nputs [set $(1)]\n' | FLOW_VARIANT=$(VARIANT) tclsh)
-
-# run_stage NAME SCRIPT [SETTINGS] runs one stage into NAME.log and prints its figures.
-define run_stage
-	@echo "$(3) $(LAYOUT_ENV) $(PNR) $(2) > $(OUT)/$(1).log"
-	@start=$$(date +%s); \
-	  $(3) $(LAYOUT_ENV) $(PNR) $(2) > $(OUT)/$(1).log 2>&1 || { tail -20 $(OUT)/$(1).log; exit 1; }; \
-	  echo "STAGE $(1) took $$(($$(date +%s) - start)) s" >> $(OUT)/$(1).log
-	@grep -E '^STAGE' $(OUT)/$(1).log
-endef
 
 .PHONY: cts route finish gds eco layout check-clock-tree views
 
@@ -132,6 +135,16 @@ $(OUT)/eco.done: $(OUT)/final.odb flow/eco.tcl flow/ports.tcl $(SHIFT_SDC) $(STA
 	touch $@
 
 eco: $(OUT)/eco.done
+
+endif
+
+# PICTURE
+$(OUT)/place.png: $(OUT)/place.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(LAYOUT_VIEWER) scripts/layout_picture.tcl > $(OUT)/picture.log 2>&1 \
+	  || { tail -20 $(OUT)/picture.log; exit 1; }
+	@test -s $@
+
+picture: $(OUT)/place.png
 
 # GDS
 # Cells are streamed from the platform's own layouts. The SRAMs have none

@@ -22,8 +22,17 @@ set spares [expr {[info exists ::env(MLD_SPARES)] && $::env(MLD_SPARES) eq "1"}]
 if {$spares && $grade ne "1250"} {
   error "the spare pool is laid out at the 1.25 GHz grade only"
 }
+# METAL-ONLY CHANGE
+# Release 1.3.1 (MLD_METAL=1) changes release 1.3's finished layouts in metal
+# alone. It builds in a folder of its own and takes release 1.3's placed
+# files as its own, since no cell moves.
+set metal [expr {[info exists ::env(MLD_METAL)] && $::env(MLD_METAL) eq "1"}]
+if {$metal && !$spares} {
+  error "the metal-only change is made on the spare pool's layouts"
+}
 if {$grade eq "1250"} {
-  set build_root $build_root/[expr {$spares ? "spare" : "g1250"}]
+  set start_dir $build_root/spare/$variant
+  set build_root $build_root/[expr {$metal ? "metal" : $spares ? "spare" : "g1250"}]
 }
 set build_dir $build_root/$variant
 set base_dir $build_root/base

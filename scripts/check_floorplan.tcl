@@ -473,6 +473,49 @@ if {$enable_loads > $scan_enable_fanout_max} {
 # spare_second_reach, each measured to the far corner of the cluster's box,
 # and each channel and the east column hold one.
 if {$spares} {
+  # Release 1.3.1's binding names the spare cells that its change took.
+  # On the finished layout those may drive nets and leave their tie, and a
+  # cluster with one of them is no longer whole. The placed layout is
+  # release 1.3's, with the pool whole.
+  set bound [dict create]
+  set bound_clusters [dict create]
+  if {$metal && [string match final.* [file tail $design_file]]} {
+    set binding_file [expr {[info exists ::env(CHECK_BINDING)] ? $::env(CHECK_BINDING) : "$build_dir/binding.txt"}]
+    if {![file readable $binding_file]} {
+      error "cannot check: $binding_file is missing"
+    }
+    set in [open $binding_file]
+    set named ""
+    foreach line [split [string trim [read $in]] \n] {
+      lassign $line role name
+      if {$role eq "cluster"} {
+        set named $name
+      } else {
+        dict set bound $name $role
+      }
+    }
+    close $in
+
+    # A bound cell belongs to the named cluster, and drives the cone.
+    dict for {name role} $bound {
+      if {![regexp {^spare_(.+)_[a-z0-9]+_\d+$} $name -> cluster] || $cluster ne $named} {
+        fail "bound cell $name ($role) is not a spare of cluster $named"
+        continue
+      }
+      dict set bound_clusters $cluster 1
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail "bound cell $name is not in the layout"
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2)} {
+          fail "bound cell $name ($role) drives nothing"
+        }
+      }
+    }
+    puts "CHECK binding $binding_file: [dict size $bound] cells in [join [dict keys $bound_clusters] {, }]"
+  }
   set clusters [dict create]
   set spare_area 0.0
   set spare_cells 0
@@ -487,7 +530,7 @@ if {$spares} {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
       incr loose
     }
-    if {[$master isSequential]} continue
+    if {[$master isSequential] || [dict exists $bound $name]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
@@ -523,6 +566,7 @@ if {$spares} {
   }
   set whole {}
   foreach name [concat $names $channel_names] {
+    if {[dict exists $bound_clusters $name]} continue
     set found [dict create]
     set insts [expr {[dict exists $clusters $name] ? [dict get $clusters $name] : {}}]
     foreach inst $insts {
@@ -561,7 +605,8 @@ if {$spares} {
     }
   }
   set pool_area [expr {$spare_area + $revision_area}]
-  if {[llength $whole] == 2 * ([llength $names] + [llength $channel_names]) && $pclk_flops == $spare_pclk_flops} {
+  set expected_whole [expr {[llength $names] + [llength $channel_names] - [dict size $bound_clusters]}]
+  if {[llength $whole] == 2 * $expected_whole && $pclk_flops == $spare_pclk_flops} {
     pass [format "spare pool of %d whole clusters and %d %s flops, %d cells" [expr {[llength $whole] / 2}] $pclk_flops \
             $scan_tail_clock $spare_cells]
   }

@@ -53,10 +53,15 @@ def main():
 
     # WRITE
     # Only the design's own tree goes out, not the rest of the cell libraries.
+    # Time stamps in BGNLIB and BGNSTR are turned off, because they would make
+    # two builds of one layout differ in bytes.
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(top.name).copy_tree(top)
-    result.write(args.out)
+    save_options = db.SaveLayoutOptions()
+    save_options.set_format_from_filename(args.out)
+    save_options.gds2_write_timestamps = False
+    result.write(args.out, save_options)
     print(f"GDS {args.out}: top {top.name}, {len(used)} cells used, black boxes: {' '.join(empty) or 'none'}")
 
 

@@ -41,7 +41,7 @@ OCV, hold also at FF.
 | Spare pool | at most 60 um2 with the revision field; reach 25 um and 50 um in the band, a whole cluster in each channel | 482 cells, 53.00 um2; band registers within 23.7 um and 41.0 um of a whole cluster; every channel holds one | the same pool on its own grid; 22.6 um and 38.6 um | met |
 | Revision field | `ID` reads 0x4D4C4401, bits 7:0 settable in metal | each bit from its own tie pair within 5.7 um of its read logic; moved netlists proved equal to the RTL at 0xFE and 0x03 (`make revision-swap`) | each bit's tie pair within 0.6 um of its read logic; 0xFE and 0x03 proved | met |
 | Utilization | base at most 51%, strip at most 56% | 50.8% | 55.9% | met |
-| Full scan | eight chains within 1%, spares on them | 1,362 flops each, 35 of them spares, chain 7's `pclk` spares behind its lockup latch; flushed on the scan-inserted and the final netlist | same chains | met |
+| Full scan | eight chains within 1%, spares on them | 1,362 flops each, with 35 spares in all, chain 7's `pclk` spares behind its lockup latch; flushed on the scan-inserted and the final netlist | same chains | met |
 | scan_en tree | hold at FF from the pin, slew at most 150 ps at SS | 8 levels, 703 cells; +39.3 ps, 138.9 ps; one delay cell | 8 levels, 729 cells; +33.9 ps, 138.8 ps; one delay cell | met |
 | Uncertainty and port budgets | setup 25 ps, hold 8 ps, the grade's budgets | port registers within 7.4 ps of the mean arrival (limit 40 ps) | 7.4 ps | met |
 | SLVT share | at most 25% of cells | 9.1% of the layout | 4.8% | met |
