@@ -532,3 +532,96 @@ finding stands and is covered as below.
      - The splice's comparison of every held net's metal; sign-off
        ``frozen`` with ``nets_rerouted`` against its goal in both revisions
        (run r27)
+
+Review of release 1.3.1's changes to its plan
+---------------------------------------------
+
+Release 1.3.1 departs from its plan in places: the reset is tapped wherever
+a net of its function stands nearest the cluster, read word bit 1 is split
+at the ``AND5`` input with the most setup slack, the proofs read a copy in
+which the mask's flop carries the register's name, the scratch route keeps
+the clock rule's spacing by blockages, and the GDS carries no time stamp. The
+change and its documents were reviewed against the plan by a reviewer with
+no part in the work, from the development layouts of run r26. None of the
+departures was found wrong. The rows below give the other findings and how
+each is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR1
+     - The goal on ``nets_rerouted`` was 22 for 21 changed nets, of which
+       19 get new wires, so up to three other nets could move unseen. The
+       splice compared the held nets with a DEF written from the database,
+       not with the start whose digest was checked.
+     - medium
+     - Goal at 21; a check of its own compares every net's metal in the
+       finished DEF with release 1.3's.
+     - ``make compare-wiring``, with a planted fault (one held wire 36 nm
+       longer); sign-off ``goals`` (19 of at most 21); run r27
+   * - MR2
+     - The start check covered the DEF and GDS, while the stages read the
+       database and the netlist.
+     - medium
+     - The rewiring and the slack stage read the checked DEF; the netlist's
+       digest is recorded and checked too.
+     - The start check, with a planted fault (a changed start); run r27
+   * - MR3
+     - The integration notes promised a mask list from ``make views``, the
+       development base's spare list lacked the new column, and the timing
+       section was unfinished.
+     - medium
+     - The notes name ``make changed-masks``; figures come from the clean
+       run.
+     - Integration notes, section Release 1.3.1; run r27
+   * - MR4
+     - The development layouts were built before the last changes to the
+       scripts, and the slack figures quoted came from a rerun outside the
+       build.
+     - medium
+     - Sign off from one clean checkout and quote its logs.
+     - Run r27
+   * - MR5
+     - The new paths' timing check had never failed, and it also judged the
+       whole design, which is sign-off's.
+     - medium
+     - The check judges the paths into the changed pins and into and out
+       of the mask's flop only, at SS, TT and FF in both modes.
+     - ``make metal-timing``, with a planted fault (an impossible minimum
+       delay on the mask's next state)
+   * - MR6
+     - The mask list took M1 and the supply layers (V7 to M9) as metal
+       that may change.
+     - low
+     - Fail on M1, V7, M8, V8, M9 and V9 as on a base layer.
+     - ``make changed-masks``: 12 layers differ, M2 to M7 and V1 to V6
+   * - MR7
+     - The floorplan check took the binding file on trust: a bound cell of
+       another cluster would have passed.
+     - low
+     - Fail a bound cell outside the named cluster, or one that drives
+       nothing; apply the binding to the finished layout only.
+     - Floorplan check of both finished layouts, with a planted fault (a
+       bound cell left out of the binding file)
+   * - MR8
+     - Three statements of the documents were not true of the code: the
+       traced read net, the proof of every traced net, and the ``AND5``'s
+       terms.
+     - low
+     - Reworded.
+     - Specification, section Saturation mask as a metal-only change;
+       floorplan notes, section Metal-only change
+   * - MR9
+     - The bench's author saw the RTL patch before writing the tests, the
+       same-cycle expectation rests on ``CTRL`` and ``ERRORS`` writes taking
+       effect in one core cycle, and no drawn mutant fell in the new logic.
+     - low
+     - Six hand-made variants of the new lines run against the bench; the
+       weakness stays listed.
+     - Run record r26 (every variant caught); README, section Status

@@ -212,8 +212,10 @@ every GDS layer with its difference from release 1.3's.
      - bit 0 ``RUN``
      - bit 0 ``RUN``, bit 1 ``MASK_SATURATION`` (reset 0)
    * - Masks
-     - 
-     - @MASKS@
+     - all
+     - the signal metals and their vias, M2 to M7 and V1 to V6, in both
+       revisions; M1, the supply grid's layers and every base layer as in
+       release 1.3
    * - Spare pool
      - 33 clusters and two ``pclk`` flops
      - 32 whole clusters and two ``pclk`` flops; the base took ``b1_03`` and
@@ -222,7 +224,38 @@ every GDS layer with its difference from release 1.3's.
      - 1,362 flops each
      - unchanged; the mask's flop is the spare flop, in its place on its chain
 
-@TIMING@
+The mask's register and its gates are new paths. ``make metal-timing
+RELEASE=1.3.1`` times them at each corner in both modes, each corner in a
+session of its own (run r27, worst slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Base, setup at SS
+     - Base, hold at FF
+     - Strip, setup at SS
+     - Strip, hold at FF
+   * - into the pins that the change moved
+     - +87.4
+     - +48.2
+     - +119.9
+     - +60.2
+   * - from the mask's flop
+     - +439.2
+     - +31.1
+     - +416.5
+     - +34.9
+   * - into the mask's flop
+     - +245.5
+     - +37.1
+     - +258.6
+     - +25.3
+
+No hold repair was needed, so no spare buffer and no longer route was
+spent. Every other figure is release 1.3's: sign-off's worst setup and
+hold, the clock trees and their arrivals, the port registers' skew, power
+and IR drop did not move.
 
 Outline and pins
 ----------------

@@ -101,7 +101,117 @@ the worst path of the design is release 1.3's again:
      - 0
      - 0
 
-The split of every other net is kept: 66,804 held nets in the base and
-68,181 in the strip come back with the same metal, 18 nets are routed (the
-other 3 of the 21 keep only their driver), and no via is added to the
-design's via list.
+Every other net keeps its metal: 66,804 held nets in the base and 68,181
+in the strip come back unchanged, 18 nets are routed (the other 3 of the 21
+keep only their driver), and no via is added to the design's via list.
+
+Bench
+-----
+
+The bench change (``eco/mask_saturation_bench.patch``) adds no run, since
+sign-off allows at most 12 and release 1.3 has 12; its checks run within
+``test=saturation``. ``make bench-800 RELEASE=1.3.1`` passes 12 of 12 tests
+at 800 ps, and every test passes at 888 ps. With the same seeds, sign-off's
+bench, coverage and mutants on release 1.3.1's sources match release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 1.3
+     - Release 1.3.1
+   * - Bench items
+     - 16 of 16
+     - 16 of 16
+   * - Lines
+     - 99.806% (1,031 of 1,033)
+     - 99.807% (1,034 of 1,036)
+   * - Branches
+     - 99.309%
+     - 99.309%
+   * - Mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+No drawn mutant fell in the new lines, and the two survivors are release
+1.3's. The bench's author saw the RTL patch before writing its tests. Six
+hand-made variants of the new logic were each run against it, and each
+failed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant of the RTL
+     - First failing check
+   * - release 1.3's RTL
+     - ``register 000 reads 4d4c4401, expected 4d4c4402``
+   * - mask applied after the write
+     - ``mask sweep at offset -19: a write that sets the mask leaves SATURATION 0, expected 1``
+   * - mask not reset
+     - ``CTRL`` reads 0x2 after ``rst_n`` in traffic
+   * - mask on every error bit
+     - ``ERRORS`` reads 0x00, expected 0x0F
+   * - mask not read back
+     - ``CTRL`` readback
+   * - mask written from bit 0, or of the other polarity
+     - ``ERRORS`` reads 0x00, expected 0x10
+
+The sweep's same-cycle case is shown at both clocks (``sweep: at 0.800 ns
+the clamp meets the CTRL write in one core cycle at offset -19``). It rests
+on a ``CTRL`` write and an ``ERRORS`` clear taking effect in the same core
+cycle after their requests, which the ports show only as both ending on
+the same ``pclk`` edges.
+
+Development sign-off
+--------------------
+
+``make signoff RELEASE=1.3.1`` of both revisions in the working tree, on
+the layouts above, without recording. Every check but two passed in both
+revisions, and the figures equal release 1.3's:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mld-base-metal (not signed off): 29 passed; failed: faults, record
+   error bound_cell_unlisted: the command fails without the fault: ... build/metal/base/scan.v is missing
+   error cone_miswired: the command prints 'EQ-METAL base: the finished netlist is not proved equal' without the fault too
+   error run: runs/signoff.csv has no row for mld-base-metal: run once with --record, and commit it
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Base
+     - Strip
+   * - Setup at SS
+     - +28.9 ps
+     - +13.3 ps
+   * - Hold at FF
+     - +10.2 ps
+     - +10.2 ps
+   * - ``frozen``
+     - 0 cells added, removed, moved or resized; 19 nets rerouted
+     - the same
+   * - Own checks
+     - all passed
+     - all passed
+
+The floorplan check's fault found the base's scan-inserted netlist missing
+in a copy that held only the built files, since the change's stages did
+not make their copies of the start's placed files; the finished layout now
+depends on them. The proof's failure message stood in the echoed command
+line, so the fault's text was printed without the fault; the line is now
+silent. The record needs the recording run (run r27). The own checks
+passed: scan flush of both netlists, the four-state reset check, targets,
+the clock-tree check, pins against release 1.1, the ``scan_en`` tree,
+revision moves from 0x02, the final netlist's proof, the mask list and the
+floorplan check on the placed and the finished layout.
+
+Review
+------
+
+A reviewer with no part in the work read the plan, the scripts, the
+documents and these layouts (design review, section Review of release
+1.3.1's changes to its plan). Its findings led to the checks that compare
+every net's metal with release 1.3's and that time the new paths, to start
+checks on the DEF and netlist that the stages read, and to stricter mask
+and binding checks.

@@ -56,3 +56,9 @@ r23,strip,eco,60cdb84+eco+revision,+10.0,0.0,+10.4,0,0,,,after review: tree hold
 r24,base,bench,60cdb84+eco,,,,,,,,bench independent of the clock ratio: every test passes at 888 870 850 830 815 and 800 ps on releases 1.0 and 1.1; coverage 99.8% and 99.3% and mutants 28 of 30 and 20 of 20 unchanged
 r25,base,signoff,60cdb84+eco+revision,+28.9,0.0,+10.2,0,0,9044,50.8,release 1.3: make signoff RELEASE=1.3 in one clean checkout of e564c1d: SIGNOFF PASS 30 checks and every own check; release run PASS 31; ir 1.59%; power 108.2 mW; scan_en hold +39.3 ps from the pin
 r25,strip,signoff,60cdb84+eco+revision,+13.3,0.0,+10.2,0,0,9013,55.9,release 1.3 strip in the same checkout: SIGNOFF PASS 30 checks and every own check; release run PASS 31; worst setup on a lane sum; scan_en hold +33.9 ps from the pin
+r26,base,metal,60cdb84+eco+revision+mask,+25.5,0.0,+10.8,0,0,,,release 1.3.1 in the working tree: one flop and seven gates of cluster b1_03 on 21 nets; 18 nets routed with 66804 nets held; flow's own extraction; the split at the AND5 output first left +6.1 ps on ack_rdata[1]
+r26,strip,metal,60cdb84+eco+revision+mask,+10.0,0.0,+10.4,0,0,,,cluster b1_02; 18 nets routed with 68181 nets held; flow's own extraction
+r26,base,signoff,60cdb84+eco+revision+mask,+28.9,0.0,+10.2,0,0,,,development make signoff RELEASE=1.3.1 without recording: 29 checks passed; faults failed on two fault entries and record had no row; every own check passed; 19 nets rerouted
+r26,strip,signoff,60cdb84+eco+revision+mask,+13.3,0.0,+10.2,0,0,,,development run of the strip: 29 checks passed; faults and record as the base; every own check passed; 19 nets rerouted
+r27,base,signoff,60cdb84+eco+revision+mask,+28.9,0.0,+10.2,0,0,9044,50.8,release 1.3.1: make signoff RELEASE=1.3.1 in one clean checkout of a7dda8a: SIGNOFF PASS 30 checks and every own check; start digests equal the recorded ones; cluster b1_03; 19 nets rerouted; 12 mask layers M2-M7 and V1-V6; new paths +87.4 ps setup at SS and +31.1 ps hold at FF; power 108.2 mW; ir 1.59%
+r27,strip,signoff,60cdb84+eco+revision+mask,+13.3,0.0,+10.2,0,0,9013,55.9,release 1.3.1 strip in the same checkout: SIGNOFF PASS 30 checks and every own check; cluster b1_02; 19 nets rerouted; same 12 mask layers; new paths +119.9 ps and +25.3 ps; release 1.1's final DEFs equal r19's

@@ -50,6 +50,23 @@ mld-base-eco,setup_slack_ns,0.033462
 mld-base-eco,synth_cells,46390
 mld-base-eco,timed_endpoints,47772
 mld-base-eco,wire_length_um,596452
+mld-base-metal,bench_cycles,12202
+mld-base-metal,bench_in_samples_per_cycle,4
+mld-base-metal,bench_out_samples_per_lane_cycle,1.0022
+mld-base-metal,bench_slow_output_in_samples_per_cycle,2.6366
+mld-base-metal,cell_area_um2,9043.62
+mld-base-metal,core_area_um2,32118.2
+mld-base-metal,die_area_um2,32517.4
+mld-base-metal,excepted_endpoints,764
+mld-base-metal,exceptions,10
+mld-base-metal,hold_slack_ns,0.010207
+mld-base-metal,max_delays_ns,0.8
+mld-base-metal,period_ns,0.8
+mld-base-metal,power_mw,108.185
+mld-base-metal,setup_slack_ns,0.028932
+mld-base-metal,synth_cells,46892
+mld-base-metal,timed_endpoints,47844
+mld-base-metal,wire_length_um,600753
 mld-base-spare,bench_cycles,12202
 mld-base-spare,bench_in_samples_per_cycle,4
 mld-base-spare,bench_out_samples_per_lane_cycle,1.0022
@@ -118,6 +135,23 @@ mld-strip-eco,setup_slack_ns,0.015933
 mld-strip-eco,synth_cells,46390
 mld-strip-eco,timed_endpoints,47772
 mld-strip-eco,wire_length_um,617622
+mld-strip-metal,bench_cycles,12202
+mld-strip-metal,bench_in_samples_per_cycle,4
+mld-strip-metal,bench_out_samples_per_lane_cycle,1.0022
+mld-strip-metal,bench_slow_output_in_samples_per_cycle,2.6366
+mld-strip-metal,cell_area_um2,9013.31
+mld-strip-metal,core_area_um2,30708.5
+mld-strip-metal,die_area_um2,31100.9
+mld-strip-metal,excepted_endpoints,764
+mld-strip-metal,exceptions,10
+mld-strip-metal,hold_slack_ns,0.010169
+mld-strip-metal,max_delays_ns,0.8
+mld-strip-metal,period_ns,0.8
+mld-strip-metal,power_mw,108.166
+mld-strip-metal,setup_slack_ns,0.013295
+mld-strip-metal,synth_cells,46892
+mld-strip-metal,timed_endpoints,47844
+mld-strip-metal,wire_length_um,614230
 mld-strip-spare,bench_cycles,12202
 mld-strip-spare,bench_in_samples_per_cycle,4
 mld-strip-spare,bench_out_samples_per_lane_cycle,1.0022

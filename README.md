@@ -13,7 +13,44 @@ shorter outline. Release 1.1 runs its core clock at 888 ps (1.126 GHz), and
 release 1.2 is a grade of the same function at 800 ps (1.25 GHz), a drop-in
 for release 1.1 in the same outlines and on the same pins. Release 1.3 is
 the 1.25 GHz grade again with a pool of spare cells and a revision field
-that a metal-only change can reuse, a drop-in for release 1.2.
+that a metal-only change can reuse, a drop-in for release 1.2. Release 1.3.1
+is the first such change: a maskable saturation flag and revision 0x02,
+made in metal alone on release 1.3's base layers.
+
+## Release 1.3.1: saturation mask in metal
+
+![Release 1.3.1's change in the base: the spare cluster b1_03 that it took, its cells numbered by role, and the 18 nets that it routed, over release 1.3's cells and faint wiring, drawn from the finished DEF; above, the whole window of the change, below, the cluster](doc/images/metal_change_base.png)
+
+Release 1.3.1 adds `CTRL.MASK_SATURATION` (bit 1) and sets `ID`'s revision
+to 0x02 in metal alone, on release 1.3's finished layout of each revision
+(specification, section Saturation mask as a metal-only change; floorplan
+notes, section Metal-only change). Its RTL and bench changes are patches in
+`eco/` on release 1.3's sources. A sub-make builds release 1.3, and the
+change stops unless the start's DEF, netlist and GDS have the digests
+recorded with release 1.3 (`flow/release_1.3/final_digests.txt`). The cone
+is traced on the released netlist, bound to one spare cluster and proved
+against the patched RTL before the layout is touched, and its nets are
+routed with every other net held as fixed metal. Figures are from run r27:
+`make signoff RELEASE=1.3.1` of both revisions in one clean clone of commit
+a7dda8a, with the sign-off command recording and the project's own checks
+on the same layouts, then `signoff run --release` on both
+(`signoff/mld_metal.toml`, `signoff/mld_metal_strip.toml`). Timing is at SS,
+0.63 V, 100 C with 5% OCV, hold also at FF.
+
+| Target | Limit | Base | Strip | Status |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 30 checks; release run @RB@ | PASS, 30 checks; release run PASS, 31 | met |
+| Metal only | nothing placed, sized, added or removed; base layers, ports, pins, pin order, outline and clock tree frozen against release 1.3 | 0 cells added, removed, moved or resized; every `[frozen]` item passes; 12 GDS layers differ from release 1.3's (M2 to M7, V1 to V6), no base layer, M1 or supply layer (`make changed-masks`) | the same | met |
+| Other nets held | `nets_rerouted` at most the 21 nets that the cone changes | 19 nets rerouted; every other net's metal equal to release 1.3's (`make compare-wiring`) | 19; the same | met |
+| Start | release 1.3's recorded DEF, netlist and GDS digests | rebuilt in the same checkout, all three equal | all three equal | met |
+| Function | `CTRL.MASK_SATURATION`, `ID` 0x4D4C4402 | 16 of 16 bench items in sign-off at 800 ps, 12 of 12 runs in the simulator; cone proved before the layout was touched (`make cone-proof`), finished netlist proved (`make eq-metal`); sign-off's `equiv` and `rtl` pass | same RTL; both proofs pass | met |
+| One cluster | the flop and seven gates in one cluster, reach kept | `b1_03`; band registers within 23.9 um and 38.9 um of a whole cluster (23.7 and 38.9 um on release 1.3's finished layout) | `b1_02`; 22.8 um and 37.0 um (22.6 and 37.0 um) | met |
+| Core clock | 800 ps (1.25 GHz) | setup slack +28.9 ps, as release 1.3 | +13.3 ps, as release 1.3 | met |
+| Hold | no negative slack at SS or FF | +10.2 ps (FF) | +10.2 ps (FF) | met |
+| New paths | no negative slack at SS, TT and FF in both modes | setup +87.4 ps at SS, hold +31.1 ps at FF (`make metal-timing`); no hold repair | +119.9 ps, +25.3 ps | met |
+| Coverage and mutants | release 1.3's or better, same seeds | 99.8% and 99.3%; 93.3% and 100% | same RTL | met |
+| Power and IR drop | reported; at most 2% per rail | 108.2 mW on the workload at 800 ps; 1.59% | 108.2 mW; 1.59% | met, estimates as in release 1.3 |
+| DRC | no marker beyond a stock block's | 0 in the windows judged; 56,204 markers in rules that stock blocks break too not judged (56,188 in release 1.3) | 0; 54,207 not judged | met, as the command judges it |
 
 ![Base revision of release 1.3: the eleven 256x128 SRAMs along the south edge (blue), the two kernel SRAMs (orange), standard cells in the band and the channels (grey), the M5 to M7 routes, and in green the 33 spare clusters on the band's 3 x 9 grid and in the channels, the two pclk spare flops by the APB bridge and the revision field's tie cells, drawn from its DEF](doc/images/floorplan_spare_base.png)
 
@@ -140,27 +177,28 @@ time across levels.
 | Both revisions SIGNOFF PASS from the same scan-inserted netlist, shown equivalent | release 1.3: both PASS, the strip a re-fit of release 1.3's base final netlist with every spare kept; release 1.2: both PASS, the strip a re-fit of the grade base's final netlist; release 1.1: both PASS, each its 1.0 layout with the same ECO; `equiv` and `rtl` pass in all six | runs r25, r22 and r19, `runs/signoff.csv`, `signoff/mld_spare_strip.toml`, `signoff/mld_1250_strip.toml`, `signoff/mld_strip.toml` |
 | West, east and south pins unchanged, north pins moved only by the strip's depth | 645 west, 581 east, 102 south unchanged; 66 north 6.21 um lower, in order, in both releases | runs r22 and r19 (`pins-compare-final`), run record r14 |
 | The grade drops in for release 1.1, and release 1.3 for release 1.2 | each grade revision's die and 1,394 pins equal release 1.1's; release 1.2's base ports, pins, pin order and outline frozen against release 1.1's base, and release 1.3's against release 1.2's | runs r22 and r25 (`make pins-release`, sign-off `frozen`) |
+| A metal-only change on the released base layers | release 1.3.1 in both revisions: one spare cluster and two revision bits, 19 nets rerouted, no cell or other net moved, only M2 to M7 and V1 to V6 changed | run r27 (sign-off `frozen` with `base_layers`, `make compare-wiring`, `make changed-masks`) |
 | Base layers reusable by a metal-only change | 33 spare clusters and two `pclk` spare flops in each revision, listed in the views; the revision field proved to change by metal alone | run r25 (floorplan check, `make revision-swap`), `mld_top.spares.csv` |
 | GDS, LEF abstract, timing model and pin file for each revision, with the re-fit's run records | `make views` writes them with constraints that stand alone, and `make views-readback` reads them back at SS, TT and FF | `flow/views.tcl`, run records r14, r15, r19 and r22 |
 
 ## Status
 
-Release 1.3, the 1.25 GHz grade with spare cells and a metal-programmable
-revision, is signed off: both revisions ended
-SIGNOFF PASS under their own configurations (`signoff/mld_spare.toml`,
-`signoff/mld_spare_strip.toml`) with every own check passing, under `make
-signoff RELEASE=1.3` and then `signoff run --release` in one clean checkout
-of commit e564c1d (run r25). Release 1.1's two finished layouts, built in
-the same checkout for the check of the grade's inputs, equal run r19's.
-In the same checkout release 1.2's two finished layouts were built again,
-equal byte for byte to run r22's (base ef187b8b41d3de2559244c1878f6ce96,
-strip c67a1443641c894e3e458ac7155bb8b4). Release 1.2 is signed off as in run
-r22, release 1.1 as in run r19 and stays the default of `make`, and release
-1.0.1 is release 1.0 signed off in one checkout of 831cb1f (run r17).
+Release 1.3.1, the saturation mask and revision 0x02 made in metal alone on
+release 1.3's base layers, is signed off: both revisions ended SIGNOFF PASS
+under their own configurations (`signoff/mld_metal.toml`,
+`signoff/mld_metal_strip.toml`), with `[frozen]` `base_layers` passing and
+every own check passing, under `make signoff RELEASE=1.3.1` and then
+`signoff run --release` in one clean checkout of commit a7dda8a (run r27).
+In that checkout release 1.3's two finished layouts were built again by the
+change's sub-make, and their DEF, netlist and GDS equal the recorded digests
+(`flow/release_1.3/final_digests.txt`). Release 1.3 is signed off as in run
+r25, release 1.2 as in run r22, release 1.1 as in run r19 and stays the
+default of `make`, and release 1.0.1 is release 1.0 signed off in one
+checkout of 831cb1f (run r17).
 
 Closed: the full-size RTL, frozen at commit 60cdb84 (specification, section
 RTL freeze), with release 1.1's change and release 1.3's revision field as
-patches to it; the testbench, independent of the clock ratio since run r24,
+patches to it, and release 1.3.1's mask as a patch on release 1.3's; the testbench, independent of the clock ratio since run r24,
 with coverage and mutants in CI, the slot proof and the proofs behind the
 two surviving mutants; synthesis and its equivalence proofs, the designed
 floorplan with scan insertion, placement, clock tree with its balance on the
@@ -169,11 +207,16 @@ ECO on both released layouts; the 1.25 GHz grade on release 1.1's outlines
 and pins; release 1.3's spare pool, revision field and planned `scan_en`
 tree in both revisions, with its synthesis, placement, placed-netlist proof,
 early sign-off, floorplan and scan check, scan shift and targets in CI;
+release 1.3.1's metal-only change on both finished layouts of release 1.3:
+its cone traced on the released netlist and proved, bound to one spare
+cluster with the pool's reach kept, routed with every other net held, and
+checked against release 1.3 net by net and mask by mask, with its bench at
+800 ps, coverage and mutants in CI;
 hand-off views with constraints that stand alone and a list of the spare
 cells, read back at SS, TT and FF; the strip's re-fit under its own sign-off
 configuration; own checks each seen to fail on a planted fault; and `make
 signoff` with `signoff run --release` of both revisions of releases 1.1,
-1.2 and 1.3, each in one clean checkout, recorded in `runs/signoff.csv`.
+1.2, 1.3 and 1.3.1, each in one clean checkout, recorded in `runs/signoff.csv`.
 
 Open:
 
@@ -215,7 +258,25 @@ Open:
   15 in release 1.2, 14 in release 1.3) are not judged.
 - IR drop and power rest on typical-only SRAM views and the SRAM figures
   of the limits, and are estimates.
-- The change that uses the spares is not part of release 1.3.
+- Release 1.3.1's bench was written by an author who had seen the RTL
+  patch. Its same-cycle case rests on a `CTRL` write and an `ERRORS` clear
+  taking effect in one core cycle, and its model applies the mask at a
+  line's first output beat, so only the sweep judges a mask changed in
+  mid-line. No drawn mutant fell in the new logic; six hand-made variants of
+  it each fail the bench (run record r26).
+- Release 1.3.1's cone, binding and their proofs run in `make signoff`, not
+  in CI, since they need release 1.3's finished layouts.
+- The router's held clock wires keep their non-default spacing by
+  blockages on M4 to M7 only; below M4 the splice's own measurement of that
+  spacing stands alone.
+- The GDS of releases before this one carry their write time, so their
+  digests change with every build. Release 1.3's recorded GDS digests are of
+  the stream without time stamps, which equals run r25's GDS with its date
+  fields zeroed.
+- `make signoff` of releases 1.0 to 1.2 now runs the floorplan check too;
+  those releases were not signed off again with it. The check passed on
+  their placed layouts of both revisions in the working tree's build (run
+  record r27).
 
 Runs and their records are in [runs/](runs/); the figures of every run that
 decided something are in `runs/runs.csv`.
@@ -241,8 +302,12 @@ and then release 1.3's bench at 800 ps in the simulator, its synthesis
 (built like release 1.2's) and the proof of its netlist against release
 1.2's RTL, floorplan and placement, placed netlist's proof, early sign-off
 under its own configuration, floorplan and scan check with the spare pool,
-scan shift and targets (`RELEASE=1.3`). Release 1.2 keeps `make signoff`.
-Other targets:
+scan shift and targets (`RELEASE=1.3`), and last release 1.3.1's bench at
+800 ps in the simulator and its bench with coverage and mutants through the
+sign-off command (`RELEASE=1.3.1`, `make bench-metal`). Release 1.3.1's
+cone, binding and their proofs need release 1.3's finished layouts, which
+do not fit CI's time, and run in its `make signoff`, as do the layouts of
+release 1.2. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -259,10 +324,16 @@ Other targets:
 | `make signoff` | every stage to the views, the sign-off command whole (`signoff/mld_eco.toml`, or `signoff/mld_strip_eco.toml` for the strip), then the scan flush on the scan-inserted and final netlists, the four-state reset check, the targets, the clock-tree check and, for the strip, the finished pins against the base; fails unless all pass. `SIGNOFF_ARGS=--record` has the command record its figures |
 | `make views-readback` | reads the hand-off views back as an integrator would: the LEF abstract and each corner's Liberty at a small top, the pin file against the DEF, and at SS, TT and FF the netlist with its SPEF and the port slacks under the written constraints against the layout's own |
 | `make pins-release RELEASE=1.2` | the finished grade revision's pin file and die against release 1.1's (also `RELEASE=1.3`) |
-| `make bench-800 RELEASE=1.3` | every test of the bench on the release's RTL at 800 ps, in the simulator (also `RELEASE=1.2`) |
+| `make bench-800 RELEASE=1.3` | every test of the bench on the release's RTL at 800 ps, in the simulator (also `RELEASE=1.2` and `1.3.1`) |
 | `make eq-revision RELEASE=1.3` | proves release 1.3's synthesized netlist equal to release 1.2's RTL |
 | `make scan-enable-tree RELEASE=1.3` | levels, latency and slew of the `scan_en` tree, its hold at FF from the pin and its setup in scan shift, on every load |
 | `make revision-swap RELEASE=1.3` | moves revision bits to the other tie of their pair in a copy of the finished netlist and proves it against the RTL with the changed revision |
+| `make eco RELEASE=1.3.1` | release 1.3.1's change on release 1.3's finished layout (built by a sub-make and checked against its recorded digests): cone, binding, the cone's proof, rewiring, routing of the changed nets with the others held, splice and timing, into `build/metal/VARIANT` |
+| `make cone-proof RELEASE=1.3.1` | traces the cone, binds it and proves the edited start netlist equal to the patched RTL, without touching the layout |
+| `make eq-metal RELEASE=1.3.1` | proves the finished netlist of release 1.3.1 equal to the patched RTL |
+| `make compare-wiring RELEASE=1.3.1` | compares every net's metal with release 1.3's, and fails if a net that the change does not list moved |
+| `make changed-masks RELEASE=1.3.1` | compares the GDS with release 1.3's layer by layer, writes the list beside the views, and fails if a base layer, M1 or a supply layer differs |
+| `make metal-timing RELEASE=1.3.1` | the new paths' setup and hold at SS, TT and FF in both modes |
 | `make release-1.1-inputs` | writes the grade's inputs in `flow/release_1.1` (the base's sizing and both pin files) from a build of release 1.1; `make release-1.1-inputs-check` compares them with one |
 
 `RELEASE=1.0` on any of these builds and judges release 1.0 instead
@@ -273,7 +344,12 @@ comparison with release 1.1 and, for the strip, the check of its inputs.
 `RELEASE=1.3` builds release 1.3 in `build/spare` (`signoff/mld_spare.toml`
 and `signoff/mld_spare_strip.toml`), whose `make signoff` also builds
 release 1.2's base and adds the `scan_en` tree check and the revision
-proof.
+proof. `RELEASE=1.3.1` builds release 1.3 and then the change in
+`build/metal` (`signoff/mld_metal.toml` and `signoff/mld_metal_strip.toml`),
+whose `make signoff` adds the final netlist's proof, the wiring and mask
+comparisons and the new paths' timing. Every release's `make signoff` runs
+the floorplan check on the placed layout, and for releases 1.3 and 1.3.1 on
+the finished one too.
 Release 1.1 is the default. `build/` holds every output and is never
 committed.
 
