@@ -53,7 +53,7 @@ Sign-off
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
    * - ``signoff run --release``
-     - @RELEASE_BASE@
+     - SIGNOFF PASS, 31 checks (lock and record compared; faults 10 of 10)
      - SIGNOFF PASS, 31 checks (lock and record compared)
    * - Setup at SS, hold at FF
      - +28.9 ps, +10.2 ps
@@ -62,8 +62,8 @@ Sign-off
      - 0 cells added, removed, moved or resized; 19 nets rerouted
      - the same
    * - Faults
-     - 9 of 9 (one more at a release)
-     - 2 of 2
+     - 9 of 9; 10 of 10 at a release
+     - 2 of 2 (the same at a release)
    * - Power, IR drop
      - 108.2 mW, 1.59%
      - 108.2 mW, 1.59%

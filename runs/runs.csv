@@ -60,5 +60,5 @@ r26,base,metal,60cdb84+eco+revision+mask,+25.5,0.0,+10.8,0,0,,,release 1.3.1 in 
 r26,strip,metal,60cdb84+eco+revision+mask,+10.0,0.0,+10.4,0,0,,,cluster b1_02; 18 nets routed with 68181 nets held; flow's own extraction
 r26,base,signoff,60cdb84+eco+revision+mask,+28.9,0.0,+10.2,0,0,,,development make signoff RELEASE=1.3.1 without recording: 29 checks passed; faults failed on two fault entries and record had no row; every own check passed; 19 nets rerouted
 r26,strip,signoff,60cdb84+eco+revision+mask,+13.3,0.0,+10.2,0,0,,,development run of the strip: 29 checks passed; faults and record as the base; every own check passed; 19 nets rerouted
-r27,base,signoff,60cdb84+eco+revision+mask,+28.9,0.0,+10.2,0,0,9044,50.8,release 1.3.1: make signoff RELEASE=1.3.1 in one clean checkout of a7dda8a: SIGNOFF PASS 30 checks and every own check; start digests equal the recorded ones; cluster b1_03; 19 nets rerouted; 12 mask layers M2-M7 and V1-V6; new paths +87.4 ps setup at SS and +31.1 ps hold at FF; power 108.2 mW; ir 1.59%
-r27,strip,signoff,60cdb84+eco+revision+mask,+13.3,0.0,+10.2,0,0,9013,55.9,release 1.3.1 strip in the same checkout: SIGNOFF PASS 30 checks and every own check; cluster b1_02; 19 nets rerouted; same 12 mask layers; new paths +119.9 ps and +25.3 ps; release 1.1's final DEFs equal r19's
+r27,base,signoff,60cdb84+eco+revision+mask,+28.9,0.0,+10.2,0,0,9044,50.8,release 1.3.1: make signoff RELEASE=1.3.1 in one clean checkout of a7dda8a: SIGNOFF PASS 30 checks and every own check; release run PASS 31; start digests equal the recorded ones; cluster b1_03; 19 nets rerouted; 12 mask layers M2-M7 and V1-V6; new paths +87.4 ps setup at SS and +31.1 ps hold at FF; power 108.2 mW; ir 1.59%
+r27,strip,signoff,60cdb84+eco+revision+mask,+13.3,0.0,+10.2,0,0,9013,55.9,release 1.3.1 strip in the same checkout: SIGNOFF PASS 30 checks and every own check; release run PASS 31; cluster b1_02; 19 nets rerouted; same 12 mask layers; new paths +119.9 ps and +25.3 ps; release 1.1's final DEFs equal r19's

@@ -39,7 +39,7 @@ on the same layouts, then `signoff run --release` on both
 
 | Target | Limit | Base | Strip | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 checks; release run @RB@ | PASS, 30 checks; release run PASS, 31 | met |
+| Sign-off | SIGNOFF PASS | PASS, 30 checks; release run PASS, 31 | PASS, 30 checks; release run PASS, 31 | met |
 | Metal only | nothing placed, sized, added or removed; base layers, ports, pins, pin order, outline and clock tree frozen against release 1.3 | 0 cells added, removed, moved or resized; every `[frozen]` item passes; 12 GDS layers differ from release 1.3's (M2 to M7, V1 to V6), no base layer, M1 or supply layer (`make changed-masks`) | the same | met |
 | Other nets held | `nets_rerouted` at most the 21 nets that the cone changes | 19 nets rerouted; every other net's metal equal to release 1.3's (`make compare-wiring`) | 19; the same | met |
 | Start | release 1.3's recorded DEF, netlist and GDS digests | rebuilt in the same checkout, all three equal | all three equal | met |
