@@ -118,6 +118,13 @@ Every own check passed in both revisions:
      - 
      - equal
 
+After the release runs, ``make views-readback RELEASE=1.3.1`` in the same
+checkout read every view of both revisions back at SS, TT and FF (the LEF
+abstract and each corner's Liberty at a small top, the pin file against the
+DEF, the netlist with its SPEF, and the port slacks under the written
+constraints against the layout's own): ``views-readback base: every view
+read back`` and the same for the strip.
+
 The README's picture of the change (``doc/images/metal_change_base.png``)
 is drawn from this run's finished base DEF by ``make
 doc/images/metal_change_base.png`` with ``scripts/metal_picture.py``.

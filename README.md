@@ -50,6 +50,7 @@ on the same layouts, then `signoff run --release` on both
 | New paths | no negative slack at SS, TT and FF in both modes | setup +87.4 ps at SS, hold +31.1 ps at FF (`make metal-timing`); no hold repair | +119.9 ps, +25.3 ps | met |
 | Coverage and mutants | release 1.3's or better, same seeds | 99.8% and 99.3%; 93.3% and 100% | same RTL | met |
 | Power and IR drop | reported; at most 2% per rail | 108.2 mW on the workload at 800 ps; 1.59% | 108.2 mW; 1.59% | met, estimates as in release 1.3 |
+| Views | as release 1.3's, with the spares that the change took and the mask list | written by `make signoff`; read back at SS, TT and FF (`make views-readback`) | the same | met |
 | DRC | no marker beyond a stock block's | 0 in the windows judged; 56,204 markers in rules that stock blocks break too not judged (56,188 in release 1.3) | 0; 54,207 not judged | met, as the command judges it |
 
 ![Base revision of release 1.3: the eleven 256x128 SRAMs along the south edge (blue), the two kernel SRAMs (orange), standard cells in the band and the channels (grey), the M5 to M7 routes, and in green the 33 spare clusters on the band's 3 x 9 grid and in the channels, the two pclk spare flops by the APB bridge and the revision field's tie cells, drawn from its DEF](doc/images/floorplan_spare_base.png)
