@@ -149,4 +149,6 @@ CI
 ``bash .ci/run`` in a clean clone of a7dda8a with an empty HOME: 23 passed,
 0 failed, in 24.4 minutes while both revisions' sign-off ran on the same
 machine. Release 1.3.1 added its bench at 800 ps and its bench with
-coverage and mutants to the steps.
+coverage and mutants to the steps. Again on 016769e, which changed records
+and documents only: 23 passed, 0 failed, in 25.4 minutes. Both runs are over
+the 20-minute aim.

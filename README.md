@@ -308,7 +308,10 @@ scan shift and targets (`RELEASE=1.3`), and last release 1.3.1's bench at
 sign-off command (`RELEASE=1.3.1`, `make bench-metal`). Release 1.3.1's
 cone, binding and their proofs need release 1.3's finished layouts, which
 do not fit CI's time, and run in its `make signoff`, as do the layouts of
-release 1.2. Other targets:
+release 1.2. From a clean clone with an empty HOME, CI passed 23 of 23 steps
+in 24.4 minutes on commit a7dda8a, beside both revisions' sign-off, and in
+25.4 minutes on commit 016769e, over the 20-minute aim (run record r27).
+Other targets:
 
 | Target | What it does |
 |---|---|
