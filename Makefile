@@ -8,7 +8,8 @@ include tools/tools.mk
 # RELEASE=1.3 is the grade again, with a spare-cell pool and a revision field
 # that metal alone can change, in build/spare. RELEASE=1.3.1 adds a register
 # bit to release 1.3's finished layouts with the spares, in metal alone, in
-# build/metal.
+# build/metal. RELEASE=1.4 is release 1.3.1's function with the macro clocks
+# behind gates, laid out afresh in release 1.3's outlines, in build/power.
 VARIANT ?= base
 RELEASE ?= 1.1
 BUILD_ROOT ?= build
@@ -20,16 +21,17 @@ CONFIG_1.1 := $(if $(filter strip,$(VARIANT)),signoff/mld_strip_eco.toml,signoff
 CONFIG_1.2 := $(if $(filter strip,$(VARIANT)),signoff/mld_1250_strip.toml,signoff/mld_1250.toml)
 CONFIG_1.3 := $(if $(filter strip,$(VARIANT)),signoff/mld_spare_strip.toml,signoff/mld_spare.toml)
 CONFIG_1.3.1 := $(if $(filter strip,$(VARIANT)),signoff/mld_metal_strip.toml,signoff/mld_metal.toml)
+CONFIG_1.4 := $(if $(filter strip,$(VARIANT)),signoff/mld_power_strip.toml,signoff/mld_power.toml)
 SIGNOFF_CONFIG := $(CONFIG_$(RELEASE))
-$(if $(SIGNOFF_CONFIG),,$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.3.1, not $(RELEASE)))
-GRADE_RELEASES := 1.2 1.3 1.3.1
-SPARE_RELEASES := 1.3 1.3.1
+$(if $(SIGNOFF_CONFIG),,$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.3.1 or 1.4, not $(RELEASE)))
+GRADE_RELEASES := 1.2 1.3 1.3.1 1.4
+SPARE_RELEASES := 1.3 1.3.1 1.4
 
 # The grade's layouts, its sources and its constraints. The layout scripts
 # take the grade from MLD_GRADE, and the spare pool from MLD_SPARES.
 ifneq ($(filter $(RELEASE),$(GRADE_RELEASES)),)
 export MLD_GRADE := 1250
-LAYOUT_ROOT := $(BUILD_ROOT)/$(if $(filter 1.3.1,$(RELEASE)),metal,$(if $(filter 1.3,$(RELEASE)),spare,g1250))
+LAYOUT_ROOT := $(BUILD_ROOT)/$(if $(filter 1.4,$(RELEASE)),power,$(if $(filter 1.3.1,$(RELEASE)),metal,$(if $(filter 1.3,$(RELEASE)),spare,g1250)))
 FUNC_SDC := constraints/mld_1250_func.sdc
 SHIFT_SDC := constraints/mld_1250_shift.sdc
 else
@@ -40,6 +42,7 @@ SHIFT_SDC := constraints/mld_shift.sdc
 endif
 export MLD_SPARES := $(if $(filter $(RELEASE),$(SPARE_RELEASES)),1,0)
 export MLD_METAL := $(if $(filter 1.3.1,$(RELEASE)),1,0)
+export MLD_POWER := $(if $(filter 1.4,$(RELEASE)),1,0)
 OUT := $(LAYOUT_ROOT)/$(VARIANT)
 SIGNOFF_ARGS ?=
 SIGNOFF := env -u MLD_SCAN_ENABLE_FREE signoff
@@ -74,6 +77,12 @@ METAL_SRC := $(BUILD_ROOT)/metal/src
 METAL_RTL := $(subst $(SPARE_SRC)/,$(METAL_SRC)/,$(SPARE_RTL))
 METAL_PATCHES := eco/mask_saturation_rtl.patch $(wildcard eco/mask_saturation_bench.patch)
 
+# Release 1.4's sources are release 1.3.1's with the clock gates of the
+# macros and of some register groups on top.
+POWER_SRC := $(BUILD_ROOT)/power/src
+POWER_RTL := $(subst $(SPARE_SRC)/,$(POWER_SRC)/,$(SPARE_RTL))
+POWER_PATCHES := power/macro_clock_gates.patch power/register_clock_gates.patch
+
 # Release 1.1's outline, macro row and pins are inputs of the grade, kept in
 # flow/release_1.1 as copies of the files that release 1.1's build writes:
 # the base's sizing and each revision's hand-off pin file. make
@@ -93,10 +102,12 @@ RELEASE_RTL_1.1 := $(ECO_RTL)
 RELEASE_RTL_1.2 := $(GRADE_RTL)
 RELEASE_RTL_1.3 := $(SPARE_RTL)
 RELEASE_RTL_1.3.1 := $(METAL_RTL)
+RELEASE_RTL_1.4 := $(POWER_RTL)
 RELEASE_RTL := $(RELEASE_RTL_$(RELEASE))
 RELEASE_SRC_1.2 := $(GRADE_SRC)
 RELEASE_SRC_1.3 := $(SPARE_SRC)
 RELEASE_SRC_1.3.1 := $(METAL_SRC)
+RELEASE_SRC_1.4 := $(POWER_SRC)
 RELEASE_SRC := $(RELEASE_SRC_$(RELEASE))
 # Synthesis reads the RTL of release 1.0 for releases 1.0 and 1.1, whose
 # layouts are release 1.0's, and each grade release's own for the grade.
@@ -113,11 +124,11 @@ all: synth
 # the layout stages up to finishing are keyed so. The ECO rewrites the finished layout in
 # place, so it and what reads its output (GDS, views, the saturation ECO and the checks of
 # the finished layout) are keyed to dates, and a copy of the project whose scripts are newer
-# than its layout runs them again unless make is given -o on their outputs.
+# than its layout runs them again unless make is given -o on their outputs. Each run writes
+# its digest to a file of its own first, so that two makes of one tree can share a stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1) && echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { md5sum $(1) && echo "$(2)"; } > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS
@@ -157,6 +168,15 @@ $(OUT)/eq-place.pass: $(OUT)/eq-place.inputs
 	touch $@
 
 eq-place: $(OUT)/eq-place.pass
+
+# eq-final proves the finished netlist of release 1.4's revision.
+$(LAYOUT_DIR)/eq-final.pass: $(LAYOUT_DIR)/eco.done $(LAYOUT_ROOT)/base/synth.v $(EQUIV_INPUTS)
+	$(EQUIV) $(LAYOUT_DIR)/eq-final $(LAYOUT_DIR)/final.v $(LAYOUT_ROOT)/base/synth/stages $(LAYOUT_ROOT)/base/synth/libraries.txt $(SYNTH_RTL)
+	touch $@
+
+.PHONY: eq-final
+eq-final: $(if $(filter 1.4,$(RELEASE)),$(LAYOUT_DIR)/eq-final.pass)
+	@test "$(RELEASE)" = 1.4 || { echo "eq-final needs RELEASE=1.4"; exit 1; }
 
 # LAYOUT
 # The layout targets (floorplan, place and the files they write) come from the flow's own include.
@@ -301,15 +321,14 @@ doc/images/metal_change_%.png: $(BUILD_ROOT)/metal/%/metal_change.png
 	convert $< -resize 1000x -colors 64 $@
 
 # CONTINUOUS INTEGRATION
-# A step named target@VAR=value runs with that setting: release 1.3's steps
-# run with RELEASE=1.3. Release 1.2 keeps make signoff, and its synthesis
-# runs on the way, since release 1.3 is synthesized like it. Release 1.3.1
-# brings its bench at 800 ps, with coverage and mutants. Its cone, binding
-# and their proof need release 1.3's finished layout, which does not fit
-# the run's time, so they run in make signoff.
-CI_STEPS := bench bench-eco formal xcheck synth eq place eq-place early check-floorplan scan-flush targets \
-  $(addsuffix @RELEASE=1.3,bench-800 synth eq-revision place eq-place early check-floorplan scan-flush targets) \
-  bench-800@RELEASE=1.3.1 bench-metal
+# A step named target@VAR=value runs with that setting. CI takes the release
+# under work, 1.4: its bench with coverage and mutants, and its base through
+# global placement with the equivalence proofs, early sign-off, floorplan
+# check and scan flush. Release 1.2's synthesis runs on the way, since the
+# grade's later releases are synthesized like it. The steps of the older
+# releases run in their own make signoff.
+CI_RELEASE := 1.4
+CI_STEPS := bench-power $(addsuffix @RELEASE=$(CI_RELEASE),xcheck synth eq place eq-place early check-floorplan scan-flush)
 
 ci:
 	@passed=0; failed=0; \
@@ -360,6 +379,31 @@ endif
 ifeq ($(RELEASE),1.3.1)
 SIGNOFF_OWN += eq-metal changed-masks compare-wiring metal-timing
 endif
+# The steps that CI ran for the older releases: the proofs of the netlists
+# that a release synthesizes and places, the slot and mutant proofs of
+# releases 1.0 and 1.1, release 1.3's proof against release 1.2's RTL, and
+# every bench test at 800 ps for the grade. Release 1.4 proves its final
+# netlist too.
+ifneq ($(filter $(RELEASE),1.0 1.2 1.3 1.4),)
+ifeq ($(VARIANT),base)
+SIGNOFF_OWN += eq eq-place
+endif
+endif
+ifneq ($(filter $(RELEASE),1.0 1.1),)
+SIGNOFF_OWN += formal
+endif
+ifeq ($(RELEASE),1.1)
+SIGNOFF_OWN += eq-eco
+endif
+ifeq ($(RELEASE),1.3)
+SIGNOFF_OWN += eq-revision
+endif
+ifneq ($(filter $(RELEASE),$(GRADE_RELEASES)),)
+SIGNOFF_OWN += bench-800
+endif
+ifeq ($(RELEASE),1.4)
+SIGNOFF_OWN += eq-final
+endif
 # The floorplan check runs on the placed layout of every release, and on
 # the finished one where a spare pool is to be judged.
 SIGNOFF_OWN += check-floorplan
@@ -371,6 +415,7 @@ SIGNOFF_INPUTS_1.1 := $(ECO_SRC)/design.json $(ECO_ROOT)/synth.v
 SIGNOFF_INPUTS_1.2 := $(GRADE_SRC)/design.json $(if $(filter base,$(VARIANT)),$(RELEASE_1.1_BASE))
 SIGNOFF_INPUTS_1.3 := $(SPARE_SRC)/design.json $(if $(filter base,$(VARIANT)),$(RELEASE_1.2_BASE))
 SIGNOFF_INPUTS_1.3.1 := $(METAL_SRC)/design.json $(LAYOUT_ROOT)/base/synth.v $(BUILD_ROOT)/spare/$(VARIANT)/final.def
+SIGNOFF_INPUTS_1.4 := $(POWER_SRC)/design.json $(BUILD_ROOT)/spare/$(VARIANT)/final.def
 
 signoff: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/views.done $(SIGNOFF_INPUTS_$(RELEASE))
 	@mkdir -p $(dir $(SIGNOFF_LOG))
@@ -421,6 +466,16 @@ $(METAL_SRC)/design.json: $(ECO_PATCHES) $(GRADE_PATCHES) $(SPARE_PATCHES) $(MET
 	  --sdc constraints/mld_1250_func.sdc --period clk=0.8
 
 $(METAL_RTL): $(METAL_SRC)/design.json
+
+# RELEASE 1.4
+$(POWER_SRC)/design.json: $(ECO_PATCHES) $(GRADE_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) $(POWER_PATCHES) scripts/patch_sources.py design.json $(RTL) $(BENCH) $(MODELS)
+	python3 scripts/patch_sources.py --out $(POWER_SRC) --patch $(ECO_PATCHES) $(GRADE_PATCHES) $(SPARE_PATCHES) $(METAL_PATCHES) $(POWER_PATCHES) \
+	  --sdc constraints/mld_1250_func.sdc --period clk=0.8
+
+$(POWER_RTL): $(POWER_SRC)/design.json
+
+.PHONY: power-sources
+power-sources: $(POWER_SRC)/design.json
 
 .PHONY: metal-sources eq-metal changed-masks
 metal-sources: $(METAL_SRC)/design.json
@@ -578,6 +633,12 @@ pins-release: $(LAYOUT_DIR)/views.done scripts/compare_outline.tcl
 	fi
 
 eco-sources: $(ECO_SRC)/design.json
+
+# make bench-power runs the bench with coverage and mutants on release
+# 1.4's sources, at the grade's clock.
+.PHONY: bench-power
+bench-power: $(POWER_SRC)/design.json
+	$(SIGNOFF) run signoff/mld_power.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(BUILD_ROOT)/signoff/bench-power
 
 # make bench-metal runs the bench with coverage and mutants on release
 # 1.3.1's sources, at the grade's clock.

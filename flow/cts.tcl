@@ -32,6 +32,36 @@ foreach region [$block getRegions] {
 # Sign-off wants a buffer between every switching port and its logic.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# MACRO CLOCK GATES
+# A macro whose clock comes through a gate of its own (release 1.4) is hung
+# on the register tree with its gate. The gate stands at the macro's clock
+# pin, so that the scan_en tree is planned to its place.
+proc macro_clock_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      return $gate
+    }
+  }
+  return ""
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set gate [macro_clock_gate $inst]
+  if {$gate eq ""} continue
+  dict set macro_gates [$gate getName] $inst
+  $gate setLocation {*}[pin_centre [$inst findITerm clk]]
+}
+
 # CLOCK GATES
 # Each clock gate moves to the middle of its registers, so that its part of
 # the tree is built beside them. Placement had left the gate of the east
@@ -39,6 +69,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 foreach cell [get_cells -hierarchical *] {
   if {![get_property $cell is_clock_gate]} continue
   set gate [sta::sta_to_db_inst $cell]
+  if {[dict exists $macro_gates [$gate getName]]} continue
   set xs {}
   set ys {}
   foreach output [$gate getITerms] {
@@ -69,12 +100,14 @@ if {$scan_enable_planned} {
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers. Their clock pins leave the clock net here and are
-# hung on the register tree once it stands.
+# hung on the register tree once it stands. A gated macro keeps its gate,
+# whose clock pin leaves the net instead.
 set macro_clock_pin clk
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm $macro_clock_pin]
+  set gate [macro_clock_gate $inst]
+  set iterm [expr {$gate eq "" ? [$inst findITerm $macro_clock_pin] : [$gate findITerm CLK]}]
   lappend macro_clocks $inst [$iterm getNet]
   $iterm disconnect
 }
@@ -127,8 +160,12 @@ proc tree_leaves {net} {
       lappend leaves {*}$onward
       continue
     }
+    # With the macro gates of release 1.4 a leaf must clock a flop: a
+    # buffer that feeds clock gates alone sits high in the tree, and a macro
+    # hung beside it in the strip came 52 ps early.
     foreach load [[$output getNet] getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && [$master isSequential] && !($::power && [string match ICG* [$master getName]])} {
         lappend leaves $inst
         break
       }
@@ -158,12 +195,27 @@ foreach {inst net} $macro_clocks {
   set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clkbuf_macro_$index]
   set buffer_net [odb::dbNet_create $block clknet_macro_$index]
   $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $buffer_net
-  [$inst findITerm $macro_clock_pin] connect $buffer_net
-  $buffer setLocation {*}[$nearest getLocation]
+  set gate [macro_clock_gate $inst]
+  if {$gate eq ""} {
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    [$inst findITerm $macro_clock_pin] connect $buffer_net
+    $buffer setLocation {*}[$nearest getLocation]
+  } else {
+    # The gate drives the macro through the buffer, since the gate alone
+    # gives the macro pin about 360 ps of slew at SS.
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    [$inst findITerm $macro_clock_pin] disconnect
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $buffer_net
+    [$inst findITerm $macro_clock_pin] connect $buffer_net
+    $buffer setLocation {*}[$gate getLocation]
+  }
   $buffer setPlacementStatus PLACED
-  puts [format "CTS %s on %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$nearest_distance / $dbu}]]
+  puts [format "CTS %s on %s, %.1f um away%s" [$inst getName] [$nearest getName] [expr {$nearest_distance / $dbu}] \
+          [expr {$gate eq "" ? "" : " through [$gate getName]"}]]
   incr index
 }
 global_connect
@@ -281,3 +333,6 @@ write_db $build_dir/cts_func.odb
 estimate_parasitics -placement
 report_cts -out_file $build_dir/cts_tree.rpt
 stage_report cts_func
+if {$power} {
+  macro_gate_report cts_func SS
+}

@@ -182,6 +182,7 @@ check-clock-tree: $(LAYOUT_DIR)/eco.done scripts/check_clock_tree.tcl
 	@mkdir -p $(LAYOUT_DIR)/checks
 	@failed=0; \
 	for mode in $(CLOCK_CHECK_MODES); do \
+	  rm -f $(LAYOUT_DIR)/checks/clock_tree_$$mode.rpt; \
 	  CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_MODE=$$mode CHECK_REPORT=$(LAYOUT_DIR)/checks/clock_tree_$$mode.rpt \
 	    $(CLOCK_CHECK_TIMER) scripts/check_clock_tree.tcl > $(LAYOUT_DIR)/checks/clock_tree_$$mode.log 2>&1 || failed=1; \
 	  grep -q '^PASS' $(LAYOUT_DIR)/checks/clock_tree_$$mode.rpt 2>/dev/null || failed=1; \

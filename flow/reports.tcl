@@ -53,3 +53,45 @@ proc routed_parasitics {name} {
   read_spef $::build_dir/$name.spef
   return 0
 }
+
+# Each macro that a gate clocks: the setup slack of the gate's enable, and
+# the arrival and slew of the clock at the macro's pin, at one corner.
+proc macro_gate_report {stage corner} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set gate ""
+    set net [[$inst findITerm clk] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      set cell [[$driver getMaster] getName]
+      if {[string match ICG* $cell]} {
+        set gate $driver
+        break
+      }
+      if {![string match BUF* $cell]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$gate eq ""} continue
+    set enable [get_pins [$gate getName]/ENA]
+    set slack Inf
+    foreach path [find_timing_paths -to $enable -path_delay max -corner $corner -group_path_count 1] {
+      set slack [expr {[$path slack] * 1e12}]
+    }
+    set pin [get_pins [$inst getName]/clk]
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 1 $pin
+    set text [sta::redirect_string_end]
+    set arrival ---
+    regexp {\(clk \^\) r ([-0-9.]+):} $text -> arrival
+    lappend lines [format "%s %s gate %s enable slack %.1f ps, clock at the macro %s ps, slew %.1f ps at %s" $stage \
+                     [$inst getName] [$gate getName] $slack $arrival [get_property $pin slew_max] $corner]
+  }
+  set out [open $::build_dir/${stage}_macro_gates.rpt w]
+  puts $out [join $lines \n]
+  close $out
+  foreach line $lines {
+    puts "GATE $line"
+  }
+}

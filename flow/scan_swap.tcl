@@ -46,3 +46,34 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "SCAN swapped $swapped flops, $inverted of them with an inverter on Q"
+
+# CLOCK GATE TEST ENABLES
+# A gate that synthesis infers comes with its test enable on a tie cell, and
+# the flops behind it would then shift only when its enable happens to be
+# high. Every such test enable joins scan_en, and the tie goes if nothing
+# else reads it.
+set connected 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} continue
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {$net ne "NULL" && !$tied} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr connected
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set tie [[lindex [$net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "SCAN connected the test enable of $connected clock gates to scan_en"

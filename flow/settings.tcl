@@ -30,9 +30,17 @@ set metal [expr {[info exists ::env(MLD_METAL)] && $::env(MLD_METAL) eq "1"}]
 if {$metal && !$spares} {
   error "the metal-only change is made on the spare pool's layouts"
 }
+
+# POWER
+# Release 1.4 (MLD_POWER=1) clocks each macro through a gate in its wrapper,
+# which the clock-tree step hangs with the macro.
+set power [expr {[info exists ::env(MLD_POWER)] && $::env(MLD_POWER) eq "1"}]
+if {$power && ($metal || !$spares)} {
+  error "the macro clock gates are laid out with the spare pool, in a layout of their own"
+}
 if {$grade eq "1250"} {
   set start_dir $build_root/spare/$variant
-  set build_root $build_root/[expr {$metal ? "metal" : $spares ? "spare" : "g1250"}]
+  set build_root $build_root/[expr {$power ? "power" : $metal ? "metal" : $spares ? "spare" : "g1250"}]
 }
 set build_dir $build_root/$variant
 set base_dir $build_root/base

@@ -101,28 +101,33 @@ proc pin_net {pin} {
 }
 
 proc clock_tree {clock} {
+  global gated_macro_pins
   set tree_pins {}
   set sinks {}
   set macro_sinks {}
   set pending {}
   foreach source [get_property $clock sources] {
     lappend tree_pins $source
-    lappend pending [pin_net $source]
+    lappend pending [list [pin_net $source] 0]
   }
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net gated
     set pending [lrange $pending 1 end]
     foreach pin [get_pins -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $pin]
       lappend tree_pins $pin
       if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         lappend macro_sinks $pin
+        if {$gated} {
+          set gated_macro_pins([get_full_name $pin]) 1
+        }
         continue
       }
       if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
+        set behind_gate [expr {$gated || [get_property $cell is_clock_gate]}]
         foreach output [get_pins -of_objects $cell -filter "direction==output"] {
           lappend tree_pins $output
-          lappend pending [pin_net $output]
+          lappend pending [list [pin_net $output] $behind_gate]
         }
         continue
       }
@@ -247,8 +252,14 @@ foreach clock [all_clocks] {
         line [format "  over %.1f ps at %s" {*}$item]
       }
     }
+    # A macro behind its own clock gate is left out in the same way, and
+    # its latency is judged in the functional mode.
     foreach pin $macro_sinks {
       set latency [pin_latency $pin $scene_name $clock_name]
+      if {$latency eq "" && $mode ne "func" && [info exists gated_macro_pins([get_full_name $pin])]} {
+        line "  macro [get_full_name $pin] is behind a clock gate and gets no rising edge of $clock_name in this mode"
+        continue
+      }
       if {$latency eq ""} {
         line "  macro [get_full_name $pin] gets no rising edge of $clock_name"
         incr failures

@@ -22,7 +22,7 @@ scan-flush: $(NETLIST) scripts/scan_chains.tcl tb/scan/tb_scan_flush.sv
 	@mkdir -p $(SCAN_DIR)
 	SCAN_NETLIST=$(NETLIST) SCAN_CHAIN_FILE=$(SCAN_DIR)/chains.args $(PNR) scripts/scan_chains.tcl \
 	  > $(SCAN_DIR)/chains.log 2>&1 || { tail -20 $(SCAN_DIR)/chains.log; exit 1; }
-	@grep -E '^CHAIN' $(SCAN_DIR)/chains.log
+	@grep -E "^(CHAIN|CLOCK GATES)" $(SCAN_DIR)/chains.log
 	sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /' $(NETLIST) > $(SCAN_DIR)/netlist.v
 	@status=0; \
 	$(BENCH_SIM) tb_scan_flush --netlist $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v $(MACRO_MODELS) \

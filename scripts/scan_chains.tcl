@@ -150,6 +150,54 @@ if {$unchained > 0} {
   puts "FAIL $unchained scan flops are on no chain"
   incr failures
 }
+
+# CLOCK GATE TEST ENABLES
+# The flops behind a clock gate shift only if the gate's test enable is
+# scan_en itself, reached through buffers or an even number of inverters.
+# The bench drives scan_en alone, so a test enable on a tie or on logic
+# would show only in some patterns.
+proc enable_source {net} {
+  set inverters 0
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverters]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} { return [list "an undriven net" $inverters] }
+    set kind [cell_kind $driver]
+    if {$kind ni {buffer inverter}} { return [list [[$driver getMaster] getName] $inverters] }
+    if {$kind eq "inverter"} { incr inverters }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return [list "an open input" $inverters] }
+  }
+}
+
+set gates_on_enable 0
+set gates_elsewhere 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  set source [expr {$net eq "NULL" ? [list "no net" 0] : [enable_source $net]}]
+  lassign $source name inverters
+  if {$name eq "scan_en" && $inverters % 2 == 0} {
+    incr gates_on_enable
+  } else {
+    incr gates_elsewhere
+    puts "FAIL clock gate [$inst getName] has its test enable on $name after $inverters inverters"
+  }
+}
+puts "CLOCK GATES $gates_on_enable with the test enable on scan_en, $gates_elsewhere elsewhere"
+if {$gates_elsewhere > 0} {
+  incr failures
+}
+
 if {$failures > 0} {
   file delete $chain_file
   error "$failures chain faults in $netlist"
