@@ -582,7 +582,7 @@ revision-swap: $(LAYOUT_DIR)/eco.done $(RELEASE_SRC)/design.json scripts/swap_re
 # make bench-800 RELEASE=1.2 (or 1.3) runs every test of the bench on the
 # release's RTL with the core clock at 800 ps, in the simulator, one run a
 # test.
-BENCH_800_DIR := $(LAYOUT_ROOT)/bench-800
+BENCH_800_DIR := $(LAYOUT_ROOT)/bench-800-$(VARIANT)
 BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(RELEASE_SRC)/design.json"))["bench"]["plusargs"]))')
 
 .PHONY: bench-800

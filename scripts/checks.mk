@@ -15,7 +15,7 @@ MACRO_MODELS := $(wildcard models/fakeram_*.sv)
 # the other flavours differ in timing alone, so the simulated copy of the
 # netlist names each cell by its RVT twin.
 NETLIST ?= $(LAYOUT_ROOT)/base/scan.v
-SCAN_DIR = $(CHECKS_DIR)/scan-flush/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))-$(basename $(notdir $(NETLIST)))
+SCAN_DIR = $(CHECKS_DIR)/scan-flush/$(VARIANT)-$(notdir $(patsubst %/,%,$(dir $(NETLIST))))-$(basename $(notdir $(NETLIST)))
 
 scan-flush: $(NETLIST) scripts/scan_chains.tcl tb/scan/tb_scan_flush.sv
 	@test -d "$(CELL_MODELS)" || { echo "no cell models at $(CELL_MODELS)"; exit 1; }
@@ -38,7 +38,7 @@ scan-flush: $(NETLIST) scripts/scan_chains.tcl tb/scan/tb_scan_flush.sv
 # FOUR-STATE RESET
 # The RTL from X, both resets at their minimum length, then configuration
 # and one short frame. No control output may be unknown after the resets.
-XCHECK_DIR = $(CHECKS_DIR)/xcheck
+XCHECK_DIR = $(CHECKS_DIR)/xcheck-$(VARIANT)
 
 xcheck: $(RELEASE_RTL) tb/xcheck/tb_xcheck.sv
 	@mkdir -p $(XCHECK_DIR)
