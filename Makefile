@@ -326,16 +326,33 @@ doc/images/metal_change_%.png: $(BUILD_ROOT)/metal/%/metal_change.png
 # global placement with the equivalence proofs, early sign-off, floorplan
 # check and scan flush. Release 1.2's synthesis runs on the way, since the
 # grade's later releases are synthesized like it. The steps of the older
-# releases run in their own make signoff.
+# releases run in their own make signoff. The bench runs beside the layout
+# steps, in a log of its own that is printed at the end.
 CI_RELEASE := 1.4
-CI_STEPS := bench-power $(addsuffix @RELEASE=$(CI_RELEASE),xcheck synth eq place eq-place early check-floorplan scan-flush)
+CI_BACKGROUND := bench-power
+CI_STEPS := $(addsuffix @RELEASE=$(CI_RELEASE),xcheck synth eq place eq-place early check-floorplan scan-flush)
+CI_DIR := $(BUILD_ROOT)/ci
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory $(RELEASE_SRC_$(CI_RELEASE))/design.json || { echo "0 passed, 1 failed"; exit 1; }
+	@for step in $(CI_BACKGROUND); do \
+	  { $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; echo $$? > $(CI_DIR)/$$step.status; } & \
+	done; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  target=$${step%%@*}; setting=$${step#*@}; \
 	  if [ "$$setting" = "$$step" ]; then setting=""; fi; \
 	  if $(MAKE) --no-print-directory $$target $$setting; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND); do \
+	  cat $(CI_DIR)/$$step.log; \
+	  if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$step"; \

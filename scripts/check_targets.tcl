@@ -131,7 +131,7 @@ proc gated_flops {gate} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[is_flop $inst]} {
+      if {[is_flop $inst] || [[$inst getMaster] isBlock]} {
         lappend flops $inst
       } elseif {[passes_clock $inst]} {
         lappend pending [[$inst getFirstOutput] getNet]
@@ -175,6 +175,8 @@ foreach inst [$block getInsts] {
   }
 }
 set gated [dict create]
+set gated_macros 0
+set macros 0
 set gates 0
 set idle_gates {}
 set free_gates {}
@@ -185,16 +187,26 @@ foreach inst [$block getInsts] {
   if {[llength $reached] == 0} {
     lappend idle_gates [$inst getName]
   }
-  foreach flop $reached {
-    dict set gated $flop 1
+  foreach load $reached {
+    if {[[$load getMaster] isBlock]} {
+      incr gated_macros
+    } else {
+      dict set gated $load 1
+    }
   }
   if {![driven_by_scan_enable [$inst findITerm SE]]} {
     lappend free_gates [$inst getName]
   }
 }
 set share [expr {$flops > 0 ? double([dict size $gated]) / $flops : 0.0}]
-judge "flops behind a clock gate" "[percent $share] of $flops, $gates gates" \
-  "every gate clocks a flop" [expr {$gates > 0 && [llength $idle_gates] == 0}]
+# A macro behind its own gate (release 1.4) counts as a gate's load too.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  }
+}
+judge "flops behind a clock gate" "[percent $share] of $flops, $gated_macros of $macros macros, $gates gates" \
+  "every gate clocks a flop or macro" [expr {$gates > 0 && [llength $idle_gates] == 0}]
 judge "clock gate test enables" "[expr {$gates - [llength $free_gates]}] of $gates on scan_en" \
   "all on scan_en" [expr {$gates > 0 && [llength $free_gates] == 0}]
 
