@@ -309,6 +309,19 @@ $(BUILD_ROOT)/spare/base/floorplan.png: $(BUILD_ROOT)/spare/base/final.def scrip
 doc/images/floorplan_spare_base.png: $(BUILD_ROOT)/spare/base/floorplan.png
 	convert $< -resize 800x -colors 64 $@
 
+# Release 1.4's finished base with the clock gates that it adds marked: the
+# 13 macros' gates and those of the seven register groups. The DEF comes
+# from a run with RELEASE=1.4.
+POWER_GATES := (u_clock_gate|u_capture_gate|u_range[.]u_cfg_gate|u_frame_cfg_gate|u_out_cfg_gate|u_head_gate|u_next_gate)[.]u_icg$$
+
+$(BUILD_ROOT)/power/base/floorplan.png: $(BUILD_ROOT)/power/base/final.def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $< --lef $(GDS_LEFS) --out $@ --mark-pattern '$(POWER_GATES)' \
+	  > $(@D)/floorplan_picture.log 2>&1 || { tail -20 $(@D)/floorplan_picture.log; exit 1; }
+	@grep -E '^PICTURE' $(@D)/floorplan_picture.log
+
+doc/images/floorplan_power_base.png: $(BUILD_ROOT)/power/base/floorplan.png
+	convert $< -resize 800x -colors 64 $@
+
 # Release 1.3.1's change in each revision: the cluster that it took and the
 # nets that it routed, drawn from the finished DEF of a run with
 # RELEASE=1.3.1, which this rule never rebuilds.

@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -78,7 +79,10 @@ def main():
     parser.add_argument("--routes", nargs="+", default=["M5", "M6", "M7"], help="routing layers to draw")
     parser.add_argument("--mark", nargs="+", default=[], metavar="PREFIX",
                         help="instances whose names start so are drawn on top, enlarged, in green")
+    parser.add_argument("--mark-pattern", default="", metavar="REGEX",
+                        help="instances whose names, without escapes, match this are marked too")
     args = parser.parse_args()
+    pattern = re.compile(args.mark_pattern) if args.mark_pattern else None
 
     missing = [path for path in [args.def_file] + args.lef if not os.path.isfile(path)]
     if missing:
@@ -101,7 +105,8 @@ def main():
             continue
         name = instance.cell.name
         instance_name = str(instance.property(NAME_PROPERTY) or "")
-        if args.mark and instance_name.startswith(tuple(args.mark)):
+        plain_name = instance_name.replace("\\", "")
+        if (args.mark and instance_name.startswith(tuple(args.mark))) or (pattern and pattern.search(plain_name)):
             marked.insert(box.enlarged(margin, margin))
         if name in args.macros:
             macros[args.macros.index(name)].insert(box)
@@ -120,7 +125,7 @@ def main():
 
     counts = {"macros": sum(region.count() for region in macros), "cells": logic.count(),
               "routes": sum(region.count() for region in routes)}
-    if args.mark:
+    if args.mark or pattern:
         counts["marked"] = marked.count()
     empty = [group for group, count in counts.items() if count == 0]
     if empty:
@@ -137,7 +142,7 @@ def main():
         base.append(("small macros", region, MACRO_FRAME, SMALL_MACRO, 1))
     base.append(("macro frames", sum(macros, db.Region()), MACRO_FRAME, None, 5))
     wires = [(name, region, 0x000000, None, 1) for name, region in zip(args.routes, routes)]
-    marks = [("marked cells", marked.merged(), 0x000000, 0x000000, 1)] if args.mark else []
+    marks = [("marked cells", marked.merged(), 0x000000, 0x000000, 1)] if args.mark or pattern else []
 
     picture = db.Layout()
     picture.dbu = layout.dbu
@@ -183,7 +188,7 @@ def main():
     argb = (0xff << 24) | (values[..., 0] << 16) | (values[..., 1] << 8) | values[..., 2]
     header = numpy.array([args.width, height], dtype=numpy.uint32).tobytes()
     lay.PixelBuffer.from_bytes(header + argb.astype(numpy.uint32).tobytes()).write_png(args.out)
-    marked_text = f", {marked.count()} marked cells" if args.mark else ""
+    marked_text = f", {marked.count()} marked cells" if args.mark or pattern else ""
     print(f"PICTURE {args.out}: {args.width} x {height} px{marked_text}")
 
 
