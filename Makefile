@@ -169,15 +169,6 @@ $(OUT)/eq-place.pass: $(OUT)/eq-place.inputs
 
 eq-place: $(OUT)/eq-place.pass
 
-# eq-final proves the finished netlist of release 1.4's revision.
-$(LAYOUT_DIR)/eq-final.pass: $(LAYOUT_DIR)/eco.done $(LAYOUT_ROOT)/base/synth.v $(EQUIV_INPUTS)
-	$(EQUIV) $(LAYOUT_DIR)/eq-final $(LAYOUT_DIR)/final.v $(LAYOUT_ROOT)/base/synth/stages $(LAYOUT_ROOT)/base/synth/libraries.txt $(SYNTH_RTL)
-	touch $@
-
-.PHONY: eq-final
-eq-final: $(if $(filter 1.4,$(RELEASE)),$(LAYOUT_DIR)/eq-final.pass)
-	@test "$(RELEASE)" = 1.4 || { echo "eq-final needs RELEASE=1.4"; exit 1; }
-
 # LAYOUT
 # The layout targets (floorplan, place and the files they write) come from the flow's own include.
 -include flow/flow.mk
@@ -433,6 +424,9 @@ SIGNOFF_OWN += bench-800
 endif
 ifeq ($(RELEASE),1.4)
 SIGNOFF_OWN += eq-final
+ifeq ($(VARIANT),strip)
+SIGNOFF_OWN += refit-check
+endif
 endif
 # The floorplan check runs on the placed layout of every release, and on
 # the finished one where a spare pool is to be judged.
@@ -504,8 +498,37 @@ $(POWER_SRC)/design.json: $(ECO_PATCHES) $(GRADE_PATCHES) $(SPARE_PATCHES) $(MET
 
 $(POWER_RTL): $(POWER_SRC)/design.json
 
-.PHONY: power-sources
+.PHONY: power-sources refit-check
 power-sources: $(POWER_SRC)/design.json
+
+# Release 1.4's [frozen] start is release 1.3's finished revision, which a
+# sub-make builds, checked against the digests recorded with release 1.3.
+ifeq ($(RELEASE),1.4)
+$(BUILD_ROOT)/spare/$(VARIANT)/final.def: FORCE
+	$(MAKE) --no-print-directory RELEASE=1.3 VARIANT=$(VARIANT) eco gds
+	@cd $(BUILD_ROOT)/spare && grep " $(VARIANT)/final.def" $(abspath flow/release_1.3/final_digests.txt) | md5sum -c - \
+	  || { echo "release 1.3's $(VARIANT) differs from the recorded digests, so it is not the start of release 1.4"; exit 1; }
+endif
+
+# eq-final proves the finished netlist of release 1.4's revision.
+$(LAYOUT_DIR)/eq-final.pass: $(LAYOUT_DIR)/eco.done $(LAYOUT_ROOT)/base/synth.v $(EQUIV_INPUTS)
+	@echo "$(EQUIV) $(LAYOUT_DIR)/eq-final $(LAYOUT_DIR)/final.v ..."
+	@$(EQUIV) $(LAYOUT_DIR)/eq-final $(LAYOUT_DIR)/final.v $(LAYOUT_ROOT)/base/synth/stages $(LAYOUT_ROOT)/base/synth/libraries.txt $(SYNTH_RTL) \
+	  || { echo "EQ-FINAL $(VARIANT): the finished netlist is not proved equal to the RTL"; exit 1; }
+	@echo "EQ-FINAL $(VARIANT): the finished netlist is equal to the RTL"
+	touch $@
+
+.PHONY: eq-final
+eq-final: $(if $(filter 1.4,$(RELEASE)),$(LAYOUT_DIR)/eq-final.pass)
+	@test "$(RELEASE)" = 1.4 || { echo "eq-final needs RELEASE=1.4"; exit 1; }
+
+# make refit-check RELEASE=1.4 VARIANT=strip runs sign-off's frozen check of
+# the strip against the base's final netlist (signoff/mld_power_refit.toml).
+refit-check: $(if $(filter 1.4,$(RELEASE)),$(LAYOUT_ROOT)/strip/eco.done)
+	@test "$(RELEASE)" = 1.4 || { echo "refit-check needs RELEASE=1.4"; exit 1; }
+	$(SIGNOFF) run signoff/mld_power_refit.toml -j $(SIGNOFF_CORES) --only frozen --out $(BUILD_ROOT)/signoff/refit-strip-power \
+	  | tee $(BUILD_ROOT)/signoff/refit-strip-power.log
+	@grep -q '^PASS  frozen' $(BUILD_ROOT)/signoff/refit-strip-power.log
 
 .PHONY: metal-sources eq-metal changed-masks
 metal-sources: $(METAL_SRC)/design.json

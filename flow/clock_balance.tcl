@@ -80,6 +80,42 @@ proc balance_swap {cell direction} {
   return [$master getName]
 }
 
+# The pins of the earliest early and the latest late arrival, and their spread.
+proc balance_extremes {pins corner} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set arrival [balance_arrivals $pin $corner]
+    if {$arrival eq ""} continue
+    lassign $arrival early late
+    if {$early < $low} {
+      set low $early
+      set low_pin $pin
+    }
+    if {$late > $high} {
+      set high $late
+      set high_pin $pin
+    }
+  }
+  list $low_pin $high_pin [expr {$high - $low}]
+}
+
+# Buffers and clock gates above a pin, nearest first, within the depth the
+# balance moves.
+proc balance_path {pin} {
+  set path {}
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  while {$inst ne "NULL" && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && [llength $path] <= $::clock_balance_depth} {
+    lappend path [$inst getName]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst getFirstInput]}]
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+    set inst [[$net getFirstOutput] getInst]
+  }
+  return $path
+}
+
 proc balance_median {values} {
   set sorted [lsort -real $values]
   lindex $sorted [expr {[llength $sorted] / 2}]
@@ -123,7 +159,7 @@ proc balance_clock {clock_name width corners} {
   # The top of the tree is shared by every pin and moves none apart.
   set movable {}
   foreach cell [array names balance_depth] {
-    if {$balance_depth($cell) <= 3} {
+    if {$balance_depth($cell) <= $::clock_balance_depth} {
       lappend movable $cell
     }
   }
@@ -188,7 +224,7 @@ proc balance_clock {clock_name width corners} {
     set middle [expr {($early + $late) / 2.0}]
     set low [expr {$middle - $width / 2.0}]
     set high [expr {$middle + $width / 2.0}]
-    foreach depth {3 2 1 0} {
+    for {set depth $::clock_balance_depth} {$depth >= 0} {incr depth -1} {
       foreach cell $movable {
         if {$balance_depth($cell) != $depth} continue
         set range [balance_range $balance_below($cell) $slow_corner]
@@ -223,6 +259,42 @@ proc balance_clock {clock_name width corners} {
   # KEEP THE BEST ROUND
   # Later rounds are taken back, and all of them if a corner ends worse.
   set changes [balance_undo $changes $best_round]
+
+  # EXTREMES
+  # Release 1.4's gated branches leave single leaves at either end of the
+  # range, which the rounds above, working from the window, do not reach.
+  # A cell above the earliest pin then moves slower, or one above the
+  # latest faster, one at a time, while that narrows the range at the slow
+  # corner.
+  # A move that keeps the range but takes the extreme pin itself inward
+  # stands too, since its siblings on the next leaves then follow.
+  if {$::power} {
+    for {set step 0} {$step < 30} {incr step} {
+      lassign [balance_extremes $sinks $slow_corner] early_pin late_pin skew
+      set improved 0
+      foreach {pin direction} [list $early_pin -1 $late_pin 1] {
+        set before [balance_arrivals $pin $slow_corner]
+        foreach cell [balance_path $pin] {
+          set old [balance_swap $cell $direction]
+          if {$old eq ""} continue
+          set new_skew [balance_skew $sinks $slow_corner]
+          set after [balance_arrivals $pin $slow_corner]
+          set inward [expr {$direction < 0 ? [lindex $after 0] - [lindex $before 0] : [lindex $before 1] - [lindex $after 1]}]
+          if {($new_skew < $skew - 0.1 || ($new_skew <= $skew && $inward > 0.5))
+              && [balance_skew $sinks [lindex $corners end]] <= $::clock_skew_limit} {
+            lappend changes [expr {$best_round + 1}] $cell $old
+            set improved 1
+            break
+          }
+          replace_cell [get_cells $cell] $old
+        }
+        if {$improved} break
+      }
+      puts [format "CLOCK BALANCE %s extremes %d: skew %.1f ps at %s%s" $clock_name $step \
+              [balance_skew $sinks $slow_corner] $slow_corner [expr {$improved ? "" : ", no cell narrows it"}]]
+      if {!$improved} break
+    }
+  }
   set end {}
   foreach corner $corners {
     lappend end [balance_skew $sinks $corner]

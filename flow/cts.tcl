@@ -36,8 +36,8 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # A macro whose clock comes through a gate of its own (release 1.4) is hung
 # on the register tree with its gate. The gate stands at the macro's clock
 # pin, so that the scan_en tree is planned to its place.
-proc macro_clock_gate {inst} {
-  set net [[$inst findITerm clk] getNet]
+proc macro_clock_gate {inst {pin clk}} {
+  set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} { return "" }
   foreach iterm [$net getITerms] {
     set gate [$iterm getInst]
@@ -174,6 +174,36 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+# A gate's test enable was planned at the macro's pin. Once the gate stands
+# beside its leaf, the enable moves to the nearest leaf buffer of the
+# scan_en tree, since the long wire left put 179 ps of slew on that
+# buffer's other loads.
+proc follow_enable_tree {gate} {
+  lassign [$gate getLocation] x y
+  set nearest ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_en_tree_0_* [$inst getName]]} continue
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf of the scan_en tree for [$gate getName]"
+  }
+  set test_enable [$gate findITerm SE]
+  set planned [$test_enable getNet]
+  set leaf_net [[$nearest findITerm Y] getNet]
+  $planned setDoNotTouch 0
+  $leaf_net setDoNotTouch 0
+  $test_enable disconnect
+  $test_enable connect $leaf_net
+  $planned setDoNotTouch 1
+  $leaf_net setDoNotTouch 1
+}
+
 set macro_buffer BUFx8_ASAP7_75t_L
 set index 0
 foreach {inst net} $macro_clocks {
@@ -202,8 +232,10 @@ foreach {inst net} $macro_clocks {
     [$inst findITerm $macro_clock_pin] connect $buffer_net
     $buffer setLocation {*}[$nearest getLocation]
   } else {
-    # The gate drives the macro through the buffer, since the gate alone
-    # gives the macro pin about 360 ps of slew at SS.
+    # The gate moves beside the leaf, and drives the macro through the
+    # buffer, since the gate alone gives the macro pin about 360 ps of slew
+    # at SS. Fed at the macro's pin instead, the tree's wire to the gate put
+    # a kernel macro of the strip 12 ps after the latest register.
     set gated_net [[$gate findITerm GCLK] getNet]
     $gated_net setSigType CLOCK
     [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
@@ -211,7 +243,11 @@ foreach {inst net} $macro_clocks {
     [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $buffer_net
     [$inst findITerm $macro_clock_pin] connect $buffer_net
-    $buffer setLocation {*}[$gate getLocation]
+    $gate setLocation {*}[$nearest getLocation]
+    $buffer setLocation {*}[$nearest getLocation]
+    if {$scan_enable_planned} {
+      follow_enable_tree $gate
+    }
   }
   $buffer setPlacementStatus PLACED
   puts [format "CTS %s on %s, %.1f um away%s" [$inst getName] [$nearest getName] [expr {$nearest_distance / $dbu}] \

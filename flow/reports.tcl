@@ -54,6 +54,17 @@ proc routed_parasitics {name} {
   return 0
 }
 
+# Early (or late) arrival of clk's rising edge at a pin, in ps, or --- if none.
+proc clock_arrival {pin corner {which early}} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 1 $pin
+  set text [sta::redirect_string_end]
+  set early ---
+  set late ---
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [set $which]
+}
+
 # Each macro that a gate clocks: the setup slack of the gate's enable, and
 # the arrival and slew of the clock at the macro's pin, at one corner.
 proc macro_gate_report {stage corner} {
@@ -80,11 +91,7 @@ proc macro_gate_report {stage corner} {
       set slack [expr {[$path slack] * 1e12}]
     }
     set pin [get_pins [$inst getName]/clk]
-    sta::redirect_string_begin
-    report_arrival -scene $corner -digits 1 $pin
-    set text [sta::redirect_string_end]
-    set arrival ---
-    regexp {\(clk \^\) r ([-0-9.]+):} $text -> arrival
+    set arrival [clock_arrival $pin $corner]
     lappend lines [format "%s %s gate %s enable slack %.1f ps, clock at the macro %s ps, slew %.1f ps at %s" $stage \
                      [$inst getName] [$gate getName] $slack $arrival [get_property $pin slew_max] $corner]
   }

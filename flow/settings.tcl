@@ -153,6 +153,7 @@ set place_seed 1
 # the other revision add.
 set clock_skew_limit 30
 set clock_balance_width 26
+set clock_balance_depth 3
 
 # ECO
 # The flow's extraction reads setup a few ps worse than sign-off's. The

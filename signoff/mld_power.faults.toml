@@ -20,6 +20,16 @@ command = "make -o build/power/base/final.v scan-flush RELEASE=1.4 NETLIST=build
 says = "has its test enable on"
 needs = ["build/power/base/final.v"]
 
+# EQUIVALENCE OF THE FINISHED NETLIST
+# One macro's clock gate with its enable on a constant, so that the macro is
+# never clocked.
+[[fault]]
+name = "gate_enable_tied_power"
+build = "tclsh tests/faults/tie_gate_test_enable.tcl build/power/base/final.v ENA"
+command = "make -o build/power/base/eco.done -o build/power/base/synth.v eq-final RELEASE=1.4"
+says = "EQ-FINAL base: the finished netlist is not proved equal"
+needs = ["build/power/base/final.v", "build/power/base/synth.v"]
+
 # FOUR-STATE RESET
 # The patch goes into release 1.0's RTL, and the check takes release 1.4's
 # copy made from it.
