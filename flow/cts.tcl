@@ -97,45 +97,6 @@ if {$scan_enable_planned} {
   detailed_placement
 }
 
-# A leaf of the scan_en tree whose loads fill a channel between the line
-# banks has no room there, and legalizing pushed two such leaves of release
-# 1.4's first layouts 18 um into the next channel: their 22 flops read 185
-# to 190 ps of slew once routed, against the tree's 150 ps, and a leaf that
-# stayed in place read 151 ps. In release 1.4 each leaf whose loads read
-# more than the target on the placed estimate steps up a size until they
-# don't; a BUFx12f gave 98 ps on the worst routed leaf.
-proc enable_leaf_slew {leaf} {
-  set worst 0.0
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-
-if {$scan_enable_planned && $power} {
-  estimate_parasitics -placement
-  set stepped 0
-  foreach leaf [$block getInsts] {
-    if {![string match scan_en_tree_0_* [$leaf getName]]} continue
-    set before [enable_leaf_slew $leaf]
-    if {$before <= $scan_enable_leaf_slew_target} continue
-    $leaf setDoNotTouch 0
-    foreach size $scan_enable_leaf_sizes {
-      $leaf swapMaster [$db findMaster $size]
-      estimate_parasitics -placement
-      if {[enable_leaf_slew $leaf] <= $scan_enable_leaf_slew_target} break
-    }
-    $leaf setDoNotTouch 1
-    puts [format "SCAN ENABLE leaf %s: %.1f ps of slew as %s, %.1f ps as %s" [$leaf getName] $before \
-            [lindex $scan_enable_levels 0] [enable_leaf_slew $leaf] [[$leaf getMaster] getName]]
-    incr stepped
-  }
-  detailed_placement
-  puts "SCAN ENABLE $stepped leaves stepped up against a target of $scan_enable_leaf_slew_target ps on the placed estimate"
-}
-
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers. Their clock pins leave the clock net here and are
@@ -399,6 +360,49 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
+# SCAN ENABLE LEAVES
+# Repair's hold buffers fill the channels between the line banks, and
+# legalizing pushed the scan_en leaves and flops there apart: in a strip of
+# release 1.4's first layouts two leaves ended 39 um from their loads' middle,
+# in the next channel, and with five more their loads read 131 to 190 ps of
+# slew once routed, against the tree's 150 ps. On the placed estimate at
+# this point the same seven leaves read 126 to 212 ps and every other 122 ps
+# or less. In release 1.4 each leaf whose loads read more than the target
+# steps up a size until they don't; a BUFx12f gave 98 ps on the worst
+# routed leaf.
+proc enable_leaf_slew {leaf} {
+  set worst 0.0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+if {$scan_enable_planned && $power} {
+  estimate_parasitics -placement
+  set stepped 0
+  foreach leaf [$block getInsts] {
+    if {![string match scan_en_tree_0_* [$leaf getName]]} continue
+    set before [enable_leaf_slew $leaf]
+    if {$before <= $scan_enable_leaf_slew_target} continue
+    $leaf setDoNotTouch 0
+    foreach size $scan_enable_leaf_sizes {
+      $leaf swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      if {[enable_leaf_slew $leaf] <= $scan_enable_leaf_slew_target} break
+    }
+    $leaf setDoNotTouch 1
+    puts [format "SCAN ENABLE leaf %s: %.1f ps of slew as %s, %.1f ps as %s" [$leaf getName] $before \
+            [lindex $scan_enable_levels 0] [enable_leaf_slew $leaf] [[$leaf getMaster] getName]]
+    incr stepped
+  }
+  detailed_placement
+  check_placement
+  puts "SCAN ENABLE $stepped leaves stepped up against a target of $scan_enable_leaf_slew_target ps on the placed estimate"
+}
 
 # SAVE
 # The shift-mode pass that follows writes the stage's database and DEF.

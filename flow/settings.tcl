@@ -194,9 +194,9 @@ set scan_enable_delay_max 24
 set scan_enable_hold_target 25.0             ;# worst hold from scan_en at FF before repair, ps
 set scan_enable_slew_max 150.0               ;# ps at SS, at every pin that the enable's tree drives
 # Release 1.4: a leaf of the scan_en tree whose loads read more than this
-# on the placed estimate steps up through these sizes, since the routed
-# tree reads more than the estimate.
-set scan_enable_leaf_slew_target 100.0
+# on the placed estimate after repair steps up through these sizes. The
+# routed slew came within about 10% of that estimate.
+set scan_enable_leaf_slew_target 120.0
 set scan_enable_leaf_sizes {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
 # SPARE POOL
