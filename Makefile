@@ -522,6 +522,21 @@ $(LAYOUT_DIR)/eq-final.pass: $(LAYOUT_DIR)/eco.done $(LAYOUT_ROOT)/base/synth.v 
 eq-final: $(if $(filter 1.4,$(RELEASE)),$(LAYOUT_DIR)/eq-final.pass)
 	@test "$(RELEASE)" = 1.4 || { echo "eq-final needs RELEASE=1.4"; exit 1; }
 
+# make power-whole RELEASE=1.4 [VARIANT=strip] measures the finished
+# revision's power over the whole workload run, the measure of release
+# 1.3.1, and make power-window RELEASE=1.3.1 release 1.3.1's in release
+# 1.4's window. Each writes power/instances.tsv and report.json to
+# build/signoff/power-RELEASE-VARIANT, which scripts/power_by_unit.py sums.
+POWER_COMPARE_1.4 := signoff/mld_power_whole.toml
+POWER_COMPARE_1.3.1 := signoff/mld_metal_window.toml
+
+.PHONY: power-whole power-window
+power-whole power-window: $(LAYOUT_DIR)/eco.done
+	@test -n "$(POWER_COMPARE_$(RELEASE))" || { echo "$@ needs RELEASE=1.4 (power-whole) or RELEASE=1.3.1 (power-window)"; exit 1; }
+	$(SIGNOFF) run $(POWER_COMPARE_$(RELEASE)) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --only power \
+	  --out $(BUILD_ROOT)/signoff/power-$(RELEASE)-$(VARIANT) | tee $(BUILD_ROOT)/signoff/power-$(RELEASE)-$(VARIANT).log
+	@grep -q '^PASS  power' $(BUILD_ROOT)/signoff/power-$(RELEASE)-$(VARIANT).log
+
 # make refit-check RELEASE=1.4 VARIANT=strip runs sign-off's frozen check of
 # the strip against the base's final netlist (signoff/mld_power_refit.toml).
 refit-check: $(if $(filter 1.4,$(RELEASE)),$(LAYOUT_ROOT)/strip/eco.done)

@@ -363,14 +363,13 @@ check_placement
 
 # SCAN ENABLE LEAVES
 # Repair's hold buffers fill the channels between the line banks, and
-# legalizing pushed the scan_en leaves and flops there apart: in a strip of
-# release 1.4's first layouts two leaves ended 39 um from their loads' middle,
-# in the next channel, and with five more their loads read 131 to 190 ps of
-# slew once routed, against the tree's 150 ps. On the placed estimate at
-# this point the same seven leaves read 126 to 212 ps and every other 122 ps
-# or less. In release 1.4 each leaf whose loads read more than the target
-# steps up a size until they don't; a BUFx12f gave 98 ps on the worst
-# routed leaf.
+# legalizing pushes scan_en leaves and their flops apart there. In the strip
+# of release 1.4's first layouts two leaves ended 39 um from their loads'
+# middle, and seven leaves gave their flops 131 to 190 ps of slew once
+# routed, against the tree's 150 ps. The placed estimate at this point read
+# 126 to 212 ps on those seven and 122 ps or less on every other leaf. So in
+# release 1.4 each leaf whose loads read more than the target here steps up
+# a size until they don't.
 proc enable_leaf_slew {leaf} {
   set worst 0.0
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
@@ -395,13 +394,48 @@ if {$scan_enable_planned && $power} {
       if {[enable_leaf_slew $leaf] <= $scan_enable_leaf_slew_target} break
     }
     $leaf setDoNotTouch 1
-    puts [format "SCAN ENABLE leaf %s: %.1f ps of slew as %s, %.1f ps as %s" [$leaf getName] $before \
-            [lindex $scan_enable_levels 0] [enable_leaf_slew $leaf] [[$leaf getMaster] getName]]
+    set after [enable_leaf_slew $leaf]
+    puts [format "SCAN ENABLE leaf %s: %.1f ps of slew as %s, %.1f ps as %s%s" [$leaf getName] $before \
+            [lindex $scan_enable_levels 0] $after [[$leaf getMaster] getName] \
+            [expr {$after > $scan_enable_leaf_slew_target ? ", still above the target" : ""}]]
     incr stepped
   }
   detailed_placement
   check_placement
+  estimate_parasitics -placement
   puts "SCAN ENABLE $stepped leaves stepped up against a target of $scan_enable_leaf_slew_target ps on the placed estimate"
+
+  # A faster leaf brings scan_en to its flops sooner, so the delay stage at
+  # the root grows again if hold from the pin falls below its target.
+  set before [enable_hold_slack]
+  set added 0
+  while {[enable_hold_slack] < $scan_enable_hold_target && $added < $scan_enable_delay_max} {
+    foreach inst [$block getInsts] {
+      if {[string match scan_en_d* [$inst getName]]} {
+        $inst setDoNotTouch 0
+      }
+    }
+    insert_buffer -net [get_nets [$enable_root getName]] -buffer_cell $scan_enable_delay_cell -location $pin_location \
+      -buffer_name scan_en_delay -net_name scan_en_delay
+    foreach inst [$block getInsts] {
+      if {[string match scan_en_d* [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    foreach net [$block getNets] {
+      if {[string match scan_en_d* [$net getName]]} {
+        $net setDoNotTouch 1
+      }
+    }
+    estimate_parasitics -placement
+    incr added
+  }
+  if {$added > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "SCAN ENABLE worst hold from scan_en at FF %.1f ps after the leaves, %.1f ps after %d more %s, against %.1f ps" \
+          $before [enable_hold_slack] $added $scan_enable_delay_cell $scan_enable_hold_target]
 }
 
 # SAVE
