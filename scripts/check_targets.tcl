@@ -32,7 +32,13 @@ set block [ord::get_db_block]
 
 set rows {}
 set failures 0
+# TARGETS_ONLY (a pattern) judges the rows whose names it matches and lists
+# the rest unjudged, so that a planted fault can be seen on its own row.
 proc judge {name measured limit ok} {
+  if {[info exists ::env(TARGETS_ONLY)] && ![regexp -- $::env(TARGETS_ONLY) $name]} {
+    lappend ::rows [list $name $measured $limit "not judged"]
+    return
+  }
   lappend ::rows [list $name $measured $limit [expr {$ok ? "pass" : "FAIL"}]]
   if {!$ok} {
     incr ::failures
@@ -289,4 +295,8 @@ if {$failures > 0} {
   puts "TARGETS $variant: $failures missed"
   exit 1
 }
-puts "TARGETS $variant: all met"
+if {[info exists ::env(TARGETS_ONLY)]} {
+  puts "TARGETS $variant: every row matching $::env(TARGETS_ONLY) met, the rest not judged"
+} else {
+  puts "TARGETS $variant: all met"
+}

@@ -164,12 +164,17 @@ if {$session eq "hold"} {
   }
 
   # Slew at every input that the tree drives, its cells' and the loads.
+  # TREE_SLEW_AT=loads judges the scan-enable pins alone, so that a planted
+  # fault in the leaves is seen on a placed tree whose upper nets the
+  # estimate reads long.
+  set loads_only [expr {[info exists ::env(TREE_SLEW_AT)] && $::env(TREE_SLEW_AT) eq "loads"}]
   set worst_slew 0.0
   set worst_pin ""
   foreach inst $tree_cells {
     set output [[$inst findITerm Y] getNet]
     foreach iterm [$output getITerms] {
       if {![$iterm isInputSignal]} continue
+      if {$loads_only && [lsearch -exact $tree_cells [$iterm getInst]] >= 0} continue
       set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
       set slew [get_property $pin slew_max]
       if {$slew > $worst_slew} {
@@ -178,7 +183,8 @@ if {$session eq "hold"} {
       }
     }
   }
-  result [format "TREE worst slew %.1f ps at %s" $worst_slew $worst_pin]
+  result [format "TREE worst slew %.1f ps at %s%s" $worst_slew $worst_pin \
+            [expr {$loads_only ? ", at the scan-enable pins only" : ""}]]
   if {$worst_slew > $scan_enable_slew_max} {
     failure [format "scan_en slew %.1f ps, above %.1f ps" $worst_slew $scan_enable_slew_max]
   }

@@ -47,10 +47,12 @@ says = "so its pins do not face its channel"
 needs = ["build/power/base/place.def", "build/power/base/scan.v", "build/power/base/sizing.tcl", "build/power/base/pins.csv"]
 
 # TARGETS
+# The SLVT rows alone are judged, since release 1.4's clk skew rows stay
+# open (signoff/pending).
 [[fault]]
 name = "slvt_netlist_power"
 build = "tclsh tests/faults/slvt_netlist.tcl build/power/base/scan.v"
-command = "TARGETS_DB=build/power/base/final.odb make -o build/power/base/place.odb -o build/power/base/scan.v targets RELEASE=1.4"
+command = "TARGETS_ONLY=SLVT TARGETS_DB=build/power/base/final.odb make -o build/power/base/place.odb -o build/power/base/scan.v targets RELEASE=1.4"
 says = "at most 25.0%            FAIL"
 needs = ["build/power/base/final.odb", "build/power/base/place.odb", "build/power/base/scan.v", "build/power/base/sizing.tcl"]
 
@@ -96,11 +98,14 @@ needs = ["build/power/base/place.def", "build/power/base/scan.v", "build/power/b
 
 # SCAN ENABLE TREE
 # On the layout after the clock tree, timed on the placement's estimate,
-# since the smaller cells would leave the routed layout's wires open.
+# since the smaller cells would leave the routed layout's wires open. The
+# estimate reads 159.8 ps at one level-2 input of release 1.4's placed tree
+# (a 105 um level-3 net, 130.7 ps at worst once routed), so the leaves are
+# weakened and the slew is judged at the scan-enable pins.
 [[fault]]
 name = "enable_tree_weakened_power"
-build = "tclsh tests/faults/weaken_enable_tree.tcl build/power/base/cts.def"
-command = "TREE_DESIGN=build/power/base/cts.def TREE_PARASITICS=placement make -o build/power/base/cts.def scan-enable-tree RELEASE=1.4"
+build = "tclsh tests/faults/weaken_enable_tree.tcl build/power/base/cts.def leaves"
+command = "TREE_SLEW_AT=loads TREE_DESIGN=build/power/base/cts.def TREE_PARASITICS=placement make -o build/power/base/cts.def scan-enable-tree RELEASE=1.4"
 says = "FAIL scan_en slew"
 needs = ["build/power/base/cts.def"]
 

@@ -18,6 +18,8 @@ needs = ["build/power/strip/views/mld_top.pins.csv"]
 # SPARE POOL
 # The strip's grid holds the same clusters, and the base's scan-inserted
 # netlist with the pool counted fills at most 56% of the strip's rows.
+# Release 1.4's netlist fills 55.4%, so a second pool (55.8%) stays inside,
+# and the fault adds three.
 [[fault]]
 name = "strip_spare_cell_swapped_power"
 build = "tclsh tests/faults/swap_spare_cell.tcl build/power/strip/place.def"
@@ -26,8 +28,8 @@ says = "lacks xor2x1 0 of 1"
 needs = ["build/power/strip/place.def", "build/power/base/scan.v", "build/power/base/sizing.tcl", "build/power/base/pins.csv", "build/power/strip/pins.csv"]
 
 [[fault]]
-name = "strip_spare_pool_doubled_power"
-build = "tclsh tests/faults/grow_spare_pool.tcl build/power/base/scan.v"
+name = "strip_spare_pool_grown_power"
+build = "tclsh tests/faults/grow_spare_pool.tcl build/power/base/scan.v 3"
 command = "CHECK_DESIGN=build/power/strip/place.def make -o build/power/strip/place.def check-floorplan RELEASE=1.4 VARIANT=strip"
 says = "target 55%"
 needs = ["build/power/strip/place.def", "build/power/base/scan.v", "build/power/base/sizing.tcl", "build/power/base/pins.csv", "build/power/strip/pins.csv"]
