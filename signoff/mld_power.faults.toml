@@ -57,13 +57,8 @@ says = "at most 25.0%            FAIL"
 needs = ["build/power/base/final.odb", "build/power/base/place.odb", "build/power/base/scan.v", "build/power/base/sizing.tcl"]
 
 # CLOCK TREE SLEW
-[[fault]]
-name = "long_clock_wire_power"
-build = "tclsh tests/faults/long_clock_wire.tcl build/power/base/final.def"
-command = "make -o build/power/base/eco.done check-clock-tree RELEASE=1.4"
-says = "FAIL 1 finding(s)"
-needs = ["build/power/base/final.def"]
-release = true
+# Planted in the strip (signoff/mld_power_strip.faults.toml), since the
+# base's clock-tree check stands open (signoff/pending).
 
 # PINS AGAINST RELEASE 1.1
 [[fault]]

@@ -33,3 +33,14 @@ build = "tclsh tests/faults/grow_spare_pool.tcl build/power/base/scan.v 3"
 command = "CHECK_DESIGN=build/power/strip/place.def make -o build/power/strip/place.def check-floorplan RELEASE=1.4 VARIANT=strip"
 says = "target 55%"
 needs = ["build/power/strip/place.def", "build/power/base/scan.v", "build/power/base/sizing.tcl", "build/power/base/pins.csv", "build/power/strip/pins.csv"]
+
+# CLOCK TREE SLEW
+# In the strip, since the base's clock-tree check stands open
+# (signoff/pending).
+[[fault]]
+name = "long_clock_wire_strip_power"
+build = "tclsh tests/faults/long_clock_wire.tcl build/power/strip/final.def"
+command = "make -o build/power/strip/eco.done check-clock-tree RELEASE=1.4 VARIANT=strip"
+says = "FAIL 1 finding(s)"
+needs = ["build/power/strip/final.def"]
+release = true
