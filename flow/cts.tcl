@@ -174,10 +174,9 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# A gate's test enable was planned at the macro's pin. Once the gate stands
-# beside its leaf, the enable moves to the nearest leaf buffer of the
-# scan_en tree, since the long wire left put 179 ps of slew on that
-# buffer's other loads.
+# A gate's test enable was planned at the macro's pin, up to 15 um from
+# where the gate stands once it is beside its leaf, so the enable moves to
+# the nearest leaf buffer of the scan_en tree.
 proc follow_enable_tree {gate} {
   lassign [$gate getLocation] x y
   set nearest ""
