@@ -67,6 +67,23 @@ mld-base-metal,setup_slack_ns,0.028932
 mld-base-metal,synth_cells,46892
 mld-base-metal,timed_endpoints,47844
 mld-base-metal,wire_length_um,600753
+mld-base-power,bench_cycles,12202
+mld-base-power,bench_in_samples_per_cycle,4
+mld-base-power,bench_out_samples_per_lane_cycle,1.0022
+mld-base-power,bench_slow_output_in_samples_per_cycle,2.6366
+mld-base-power,cell_area_um2,9251.43
+mld-base-power,core_area_um2,32118.2
+mld-base-power,die_area_um2,32517.4
+mld-base-power,excepted_endpoints,768
+mld-base-power,exceptions,10
+mld-base-power,hold_slack_ns,0.009168
+mld-base-power,max_delays_ns,0.8
+mld-base-power,period_ns,0.8
+mld-base-power,power_mw,91.3449
+mld-base-power,setup_slack_ns,0.023256
+mld-base-power,synth_cells,46639
+mld-base-power,timed_endpoints,47936
+mld-base-power,wire_length_um,615666
 mld-base-spare,bench_cycles,12202
 mld-base-spare,bench_in_samples_per_cycle,4
 mld-base-spare,bench_out_samples_per_lane_cycle,1.0022
@@ -152,6 +169,23 @@ mld-strip-metal,setup_slack_ns,0.013295
 mld-strip-metal,synth_cells,46892
 mld-strip-metal,timed_endpoints,47844
 mld-strip-metal,wire_length_um,614230
+mld-strip-power,bench_cycles,12202
+mld-strip-power,bench_in_samples_per_cycle,4
+mld-strip-power,bench_out_samples_per_lane_cycle,1.0022
+mld-strip-power,bench_slow_output_in_samples_per_cycle,2.6366
+mld-strip-power,cell_area_um2,9067.62
+mld-strip-power,core_area_um2,30708.5
+mld-strip-power,die_area_um2,31100.9
+mld-strip-power,excepted_endpoints,768
+mld-strip-power,exceptions,10
+mld-strip-power,hold_slack_ns,0.010008
+mld-strip-power,max_delays_ns,0.8
+mld-strip-power,period_ns,0.8
+mld-strip-power,power_mw,90.3289
+mld-strip-power,setup_slack_ns,0.023642
+mld-strip-power,synth_cells,46639
+mld-strip-power,timed_endpoints,47936
+mld-strip-power,wire_length_um,618163
 mld-strip-spare,bench_cycles,12202
 mld-strip-spare,bench_in_samples_per_cycle,4
 mld-strip-spare,bench_out_samples_per_lane_cycle,1.0022
