@@ -625,3 +625,238 @@ each is covered.
      - Six hand-made variants of the new lines run against the bench; the
        weakness stays listed.
      - Run record r26 (every variant caught); README, section Status
+
+Power recovery review
+---------------------
+
+The plan of release 1.4 was reviewed with the requirements, the whole plan,
+release 1.3.1's sources and scripts, a fresh build of release 1.3.1's base
+and two power runs on it (the whole workload and the imaging window) before
+work on it began. Every finding stands and is covered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock-tree step takes each macro's clock net off the pin before
+       the tree is built and looks for that net's leaves afterwards. Behind
+       a gate that net is the gate's output, with no leaves, so the step
+       stops. A bare ICGx1 into the 25 fF pin gives about 357 ps of slew at
+       SS and moves the pin's arrival by tens of ps against a 30 ps bound.
+     - high
+     - The gate is hung with its macro: its clock input leaves the net
+       before the tree is built, and afterwards the gate is placed and fed
+       beside the nearest leaf that clocks flops, with the BUFx8 macro
+       buffer beside it, between gate and pin. Arrival and slew at each
+       gated macro and each gate enable's slack are read after the tree,
+       before routing.
+     - ``cts_func_macro_gates.rpt`` of each revision; the clock-tree check
+       (slew at every clock pin, each macro's arrival against the mean) and
+       the targets check's skew at SS and FF in both revisions (run records
+       r28 and r29). In run r29 the gated macros sat within 17.4 ps of the
+       mean arrival at every corner, while the skew (33.5 ps in the base,
+       30.9 ps in the strip) and the base's clock slew stay open in
+       ``signoff/pending``
+   * - P2
+     - Gates that synthesis infers come with their test enable on a tie
+       cell, and the scan swap connects only flops, so a flop behind such a
+       gate would not shift. Sign-off holds ``scan_en`` at 0 and would not
+       see it.
+     - high
+     - Every register gate is written in the RTL on ``scan_en``. After the
+       scan swap any test enable on a tie joins ``scan_en``, and the scan
+       check counts the gates whose test enable is anything else.
+     - The scan flush of the scan-inserted and final netlists (42 of 42
+       gates on ``scan_en``), with a planted fault (one macro gate's test
+       enable tied low); the targets check's row of test enables
+   * - P3
+     - The line buffers' read enable passes an add, a compare and a mux
+       (136 ps of slack at the macro in release 1.3.1), and a gate hung at
+       the lane gates' depth, 128 ps ahead of the macro pin, would leave it
+       about -12 ps.
+     - medium
+     - The macro gates hang at leaf depth, and each gate enable's setup
+       slack at SS is read after the tree, before routing.
+     - ``cts_func_macro_gates.rpt`` of each revision (run r29: 79.8 ps in
+       the base and 99.0 ps in the strip at worst, on the line buffers),
+       and setup at SS in both modes in sign-off (run r29)
+   * - P4
+     - Macro gating alone saves 27.72 mW in the window, 94.0 mW left,
+       against a plan that said register gating was needed; the 1 mW left
+       is about twice the drift between two layouts of one netlist.
+     - low
+     - Macro gating is the measure and register gating, about 3 mW, the
+       margin, in both revisions. The goal stays 95.0 mW.
+     - Power by group and by unit, before (run r28) and after (run r29)
+   * - P5
+     - The wrapper cannot see when a reader samples read data, and the
+       lanes load kernel data on every tick of their clock, line ends with
+       no read before included, so a check in the wrapper would fire on
+       correct RTL.
+     - low
+     - Assertions where each reader loads: ``read_done`` in the azimuth
+       banks, the landing of the line buffers, and ``select_lanes`` in the
+       lanes.
+     - The locked bench with the assertions on, every test at 800 ps in
+       both simulators; each assertion seen to fail on a bad copy of the RTL
+       (run r28)
+
+Review of release 1.4's changes to its plan
+-------------------------------------------
+
+Release 1.4 departs from its plan in places: the register gates are
+written in the RTL rather than inferred, each macro gate stands beside its
+leaf with the macro buffer, a leaf must clock a flop, the clock-tree check
+judges gated macros in the functional mode only, the read-data assertions
+sample both sides through ``$past``, a ``scan_en`` leaf steps up a size
+where repair has pushed it away from its flops, and CI takes release 1.4
+alone. The change, its development layouts and its documents were reviewed
+against the plan by a reviewer with no part in the work. It proved the
+gated capture register equal to release 1.3.1's after any reset, and found
+the other departures sound but for rows PR1 to PR10. The ``scan_en`` leaf
+step, which came later, had a review of its own by another reviewer with
+no part in it, who timed the stepped leaves against BUFx4 leaves on the
+base's placed clock tree, found the guards that keep it out of release
+1.3's layout sound, and raised rows PR11 to PR15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR1
+     - A clean ``make signoff RELEASE=1.4`` had no rule for release 1.3's
+       finished DEF, the ``[frozen]`` start of both configurations.
+     - high
+     - A sub-make builds release 1.3's revision, and its DEF is checked
+       against the digests recorded with release 1.3.
+     - Run r29, from one clean checkout
+   * - PR2
+     - Neither the gate at the macro pin (30.8 ps) nor the gate beside the
+       leaf (30.4 ps) met the 30 ps bound in the strip, and a feed step
+       that should have moved gates up the tree found none of them. The
+       strip's earliest pin is behind the new ``out_cfg`` gate.
+     - medium
+     - The gate stands beside the leaf, as the plan has it. The balance on
+       the routed tree takes one more step in release 1.4: a cell above the
+       earliest pin moves slower, or one above the latest faster, while that
+       narrows the range at SS. The ``scan_en`` tree is judged on the
+       finished layout.
+     - The targets check's skew at SS and FF and ``make scan-enable-tree``
+       on both finished revisions (run r29)
+   * - PR3
+     - With the gate beside the leaf, the line buffers' gate enables keep
+       22.3 ps (base) and 9.7 ps (strip) at the clock tree's estimate,
+       against the 80 to 103 ps that a draft of P3's cover cited.
+     - medium
+     - The enables stay combinational: they are positive at every stage
+       (64.9 and 55.7 ps once routed), and registering the read request a
+       cycle earlier would change the line buffers' schedule. P3's cover
+       gives the figures of the released layouts.
+     - ``cts_func_macro_gates.rpt`` and sign-off's setup at SS (run r29)
+   * - PR4
+     - The strip's configuration freezes it against release 1.3's strip, so
+       nothing showed that it is a re-fit of release 1.4's base.
+     - medium
+     - ``make refit-check`` runs sign-off's frozen check of the strip
+       against the base's final netlist (``logic``, ``pin_order``) in the
+       strip's ``make signoff``.
+     - Run r29
+   * - PR5
+     - The capture gate's enable and its clearing flop both carried the
+       reset, so a mutant of either could not be caught.
+     - low
+     - Only the clearing flop carries the reset; the gate opens from the
+       second reset cycle on. A start from random values is not in the
+       locked bench, and stays listed.
+     - The bench at 800 ps, coverage and mutants (run r29); README, section
+       Status
+   * - PR6
+     - The clock gate's simulation model takes an unknown enable as an
+       edge, so the four-state reset check cannot see a gate that the reset
+       fails to open.
+     - low
+     - Listed as a limit of the four-state check.
+     - README, section Status
+   * - PR7
+     - Two of the three read-data assertions were seen to fail on a bad
+       copy in the four-state simulator only; all three sit beside the lines
+       they check.
+     - low
+     - The reviewer saw the landing assertion fail in the two-state
+       simulator too; the rest stays listed.
+     - Run record r28
+   * - PR8
+     - CI no longer runs the older releases, while the change edits scripts
+       that they share.
+     - low
+     - Their steps run in their own ``make signoff``. The reviewer ran the
+       new scan check on six netlists of older releases, and each passed.
+     - README, section Building and testing
+   * - PR9
+     - The clock-tree check in scan shift measures nothing behind a gate,
+       the new branches of that check have no planted fault, and the scan
+       swap's repair of a tied test enable has not met a tie.
+     - low
+     - Listed; the functional mode judges every gated pin, and the scan
+       check fails a test enable on a tie (planted fault).
+     - README, section Status
+   * - PR10
+     - Review rows, the run record's draft and the specification described
+       code that had since changed.
+     - low
+     - Rewritten from the released code and run r29.
+     - This document, run records r28 and r29
+   * - PR11
+     - The ``scan_en`` leaves step up after the root's delay stage was
+       sized, so hold from the pin at FF falls unseen: on the placed
+       estimate from 47.9 to 41.2 ps at worst, and in the routed base of a
+       development layout from 24.1 to 17.5 ps.
+     - medium
+     - Hold from the pin is timed again after the step, and the delay stage
+       grows at the root while it is below its 25 ps target. The
+       clock-tree log gives both figures.
+     - ``make scan-enable-tree`` (hold at FF from the pin) on both finished
+       revisions, run r29
+   * - PR12
+     - A leaf whose loads lie in three channels misses the slew target even
+       as a BUFx16f (``scan_en_tree_0_75`` of the base, 207.9 ps as a BUFx4
+       and 127.5 ps as a BUFx16f on the estimate), and the step passed it
+       without a word.
+     - medium
+     - The step names a leaf that stays above the target. Moving its far
+       loads to other leaves was left, since the routed check bounds the
+       slew and read 130.7 ps at worst in the development base.
+     - ``make scan-enable-tree`` (slew) on both finished revisions, run r29
+   * - PR13
+     - The notes and comments gave the figures of the strip's first layout
+       as the step's, while the base stepped 19 leaves, eight of them in
+       the channels.
+     - low
+     - Rewritten from run r29's logs of both revisions.
+     - Floorplan notes, section Clock gates and the tree; run record r29
+   * - PR14
+     - The step, the run that called for it and release 1.4's ``scan_en``
+       margin were not recorded.
+     - low
+     - Listed among the departures above; the failing layouts and the
+       step's effect are in run record r29, and the margin is in the
+       integration notes.
+     - Run record r29; integration notes, section Release 1.4
+   * - PR15
+     - Release 1.4's power over the whole run came from a configuration run
+       by hand, on a layout that predates the step.
+     - low
+     - ``make power-whole RELEASE=1.4`` and ``make power-window
+       RELEASE=1.3.1`` run both comparisons for either revision.
+     - Run r29

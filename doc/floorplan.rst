@@ -640,3 +640,79 @@ keep the clock trunks' spacing on M4 to M7. The router routes the 18 nets
 that have more than one pin, and only their wires are spliced back. The
 splice fails if any other net's metal differs, or if a new wire comes
 closer to a clock wire than the clock rule allows.
+
+Clock gates and the tree (release 1.4)
+--------------------------------------
+
+Release 1.4 lays release 1.3.1's function out afresh in release 1.3's
+outlines, on its pins and with its spare pool, revision field and planned
+``scan_en`` tree. What differs is the clock tree: each of the 13 macros is
+clocked through a gate of its own, and seven register groups sit behind new
+gates (specification, section Power while streaming).
+
+Macro gates
+~~~~~~~~~~~
+
+The tree builder would give the macros a tree of their own, clocked well
+ahead of the registers, so the clock-tree step takes each macro's clock
+off the net before the tree is built and hangs it on the register tree
+afterwards. With the gate in the wrapper, the gate goes with its macro:
+
+- Before the tree, each macro gate stands at its macro's clock pin, and its
+  clock input leaves the net. The ``scan_en`` tree is planned with the gate
+  there.
+- After the tree, the gate is placed beside the leaf buffer nearest the
+  macro's clock pin that clocks flops, and fed from that leaf's input net,
+  so that it sees the leaf's latency. A buffer high in the tree that feeds
+  only clock gates does not count as a leaf: in the strip's first tree one
+  such buffer put the lane 0 kernel 52 ps ahead of the registers.
+- The BUFx8 macro buffer stands beside the gate and drives the wire to the
+  macro pin. The gate alone gives that pin about 360 ps of slew at SS.
+- The gate's test enable then moves to the nearest leaf buffer of the
+  ``scan_en`` tree, since the tree was planned with the gate at the macro's
+  pin, up to 15 um away.
+
+The gate adds its own delay, and its late arc is slower than its early one,
+so a gated macro sits near the late end of the registers' range. The
+balance on the routed tree swaps the flavour of tree cells, gates and macro
+buffers included, towards the middle of that range. In release 1.4 it ends
+with a step on the two extreme pins, which moves a cell above the earliest
+pin slower, or one above the latest faster, while that narrows the range
+at SS and keeps FF within the bound. The new register gates put the
+earliest pin of the strip behind the ``out_cfg`` gate, which the rounds
+working from the window did not reach.
+
+Scan-enable leaves
+~~~~~~~~~~~~~~~~~~
+
+The ``scan_en`` tree is planned as in release 1.3, before the clock tree.
+Repair's hold buffers then fill the channels between the line banks, where
+the banks' write words sit, and legalizing pushes flops and tree leaves
+apart there. In release 1.4's first strip two leaves ended 39 um from the
+middle of their loads, one of them in the next channel, and seven leaves
+gave their flops 131 to 190 ps of slew once routed, against the tree's
+bound of 150 ps. The placed estimate at the end of the clock-tree step
+picks out the same seven leaves (126 to 212 ps, every other leaf 122 ps or
+less), and the routed figures came within about 10% of it. In release 1.4
+each leaf whose loads read more than 120 ps there steps up through BUFx8,
+BUFx12f and BUFx16f until they don't. In run r29 that took 19 leaves of
+the base and 4 of the strip, and the routed trees read 130.7 ps (base) and
+146.0 ps (strip) at worst. One leaf of the base, whose 22 loads lie in
+three channels, stays at 127.5 ps on the estimate as a BUFx16f. A faster
+leaf brings ``scan_en`` to its flops sooner, so hold from the pin is timed
+again after the step, and the delay stage at the root would grow if it fell
+below its target. It did not, and the routed base holds 17.5 ps at FF.
+
+Enable budgets
+~~~~~~~~~~~~~~
+
+A gate's setup is taken at its own clock pin, which the tree reaches a
+leaf buffer ahead of the macro's, and an ICG's setup is about 20 ps larger
+than the macro's. Most enables come from request registers and keep 80 ps
+or more. The line buffers' read enable is combinational (an add, a compare
+and a mux ahead of it), and is the tightest. Each gate enable's slack at SS
+is written after the tree, before routing, to ``cts_func_macro_gates.rpt``.
+In run r29 the tightest were the line buffers' and the lane 0 kernel's,
+79.8 to 101.5 ps in the base and 99.0 to 181.5 ps in the strip, and every
+other enable kept 142 ps or more. The gated macros' clock pins read 36.7 to
+51.4 ps of slew at SS there.

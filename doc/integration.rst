@@ -257,6 +257,98 @@ spent. Every other figure is release 1.3's: sign-off's worst setup and
 hold, the clock trees and their arrivals, the port registers' skew, power
 and IR drop did not move.
 
+Release 1.4: power while streaming
+----------------------------------
+
+Release 1.4 is release 1.3.1's function laid out afresh, with each macro's
+clock behind a gate in its wrapper and seven register groups behind gates
+of their own (Gallegos-MLD specification, section Power while streaming).
+It drops in for release 1.3.1, and so for releases 1.3, 1.2 and 1.1:
+outline, ports, supply pins and the layer, place and order of every signal
+pin are release 1.3's, ``ID`` reads 0x4D4C4402 and every register behaves
+as in release 1.3.1. ``make views RELEASE=1.4`` writes its views into
+``build/power/base/views`` and ``build/power/strip/views`` under the same
+names, with the spare list of a fresh pool: 33 whole clusters and two
+``pclk`` flops, with the revision field's ties at 0x02.
+
+What differs from release 1.3.1 (figures of run r29 against run r27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3.1
+     - Release 1.4
+   * - Power in the imaging window (7,100 to 9,000 ns), SS
+     - 121.7 mW (base), 121.5 mW (strip)
+     - 91.3 mW (base), 90.3 mW (strip)
+   * - Power over the whole workload run, SS
+     - 108.2 mW (both)
+     - 65.9 mW (base), 65.2 mW (strip)
+   * - Macro clocks
+     - every edge
+     - through an integrated clock gate per macro, open while that macro
+       is read or written, and always in scan shift
+   * - Clock gates
+     - 15, with 39.1% of the flops behind them (release 1.2, run r22)
+     - 42, with 56.3% of the flops and all 13 macros behind them
+   * - Utilization
+     - 50.8% (base), 55.9% (strip)
+     - 50.3% (base), 55.4% (strip)
+   * - Scan chains
+     - 1,362 flops each
+     - 1,363 or 1,364 flops each
+   * - Static IR drop inside the block
+     - 1.59%
+     - {{IR}}
+
+The macro figures within these are estimates: the kit's memory model is
+typical only and charges every clock edge whether or not the memory is
+enabled, and the limits add a fixed figure per macro whatever its activity.
+The gates take away the model's charge on the edges that they block. A chip
+budget that sums the block's power over a datatake should take the window's
+figure, since the block streams throughout one.
+
+The clock trees are built again, so the mean ``clk`` arrival that the port
+budgets count from moves (sign-off's clocks check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base, 1.3.1
+     - Base, 1.4
+     - Strip, 1.3.1
+     - Strip, 1.4
+   * - SS
+     - 256.7 ps
+     - 292.0 ps
+     - 258.6 ps
+     - 276.1 ps
+   * - TT
+     - 190.1 ps
+     - 215.7 ps
+     - 193.5 ps
+     - 204.8 ps
+   * - FF
+     - 153.2 ps
+     - 173.6 ps
+     - 157.5 ps
+     - 165.3 ps
+
+The clock arrives 8 to 35 ps later than in release 1.3.1, since 27 more
+gates put a gate and its own tree between the root and more of the flops,
+and the tree builder balances the rest to them. Sign-off holds every port
+register within 15.3 ps (base) and 7.1 ps (strip) of the mean, in a window
+of 40 ps. ``scan_en`` is still timed from the pin's clock edge. Its hold
+at FF keeps 17.5 ps in the base and 40.9 ps in the strip, against 39.3 and
+33.9 ps in release 1.3.1.
+
+Behind a closed gate a macro keeps the data of its last read on its
+outputs, where release 1.3.1's model gave unknown data after an idle cycle.
+No output of the block depends on it: every reader takes read data only in
+the cycle after its own read, which assertions in the RTL check.
+
 Outline and pins
 ----------------
 

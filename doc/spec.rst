@@ -859,3 +859,134 @@ and the reset are proved over every value of their 15 inputs. The two
 points where a net is split are found by simulation on random values, and
 the cone as a whole, on those nets, is proved equal to the patched RTL
 before the layout is touched.
+
+Power while streaming (release 1.4)
+-----------------------------------
+
+The processor carries two of these blocks, one per polarization, and both
+stream at full rate for the whole of a datatake. The payload's power budget
+therefore has to carry the block's power while it streams, not its average
+over a run that is mostly configuration. Release 1.4 is release 1.3.1's
+function at lower power in that state, as a drop-in for release 1.3.1 in
+both revisions. Releases 1.0 to 1.3.1 stay as released.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+Nothing changes for software. Every register behaves as in release 1.3.1,
+``CTRL.MASK_SATURATION`` included, and ``ID`` reads 0x4D4C4402, because
+its revision byte names the function that software sees. The revision
+field stays programmable in metal on release 1.4's base layers, from its
+tie cells at 0x02. Outline, ports, and the layer, place and order of every
+pin are release 1.3's in each revision. The sources are release 1.3.1's
+with two patches of their own, the macro clock gates and the register
+clock gates.
+
+The imaging window
+~~~~~~~~~~~~~~~~~~
+
+Power is judged on the workload at 800 ps between 7,100 and 9,000 ns,
+cycles 8,875 to 11,250. That lies after the first output beat (cycle
+8,826) and before the last input beat (cycle 11,346), so input runs at
+four samples a cycle and both resampler lanes work. Cycles 0 to 7,250 of
+the run are APB configuration and line records with the datapath idle,
+which is why the whole-run figure (108.2 mW for release 1.3.1) is lower
+than the window's (121.7 mW). The stimulus' timing does not depend on the
+seed. The goal is at most 95.0 mW in the window at SS in both revisions.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The kit's memory model charges 1.345 pJ on every clock edge whether
+``ce_in`` is high or not, 3.36 mW a macro at 800 ps. In the window the
+line banks are enabled in 11 to 20% of cycles, the sum banks in 50%, the
+line buffers in 48% and the kernel memories in 89%. Each of the 13 memory
+wrappers therefore clocks its macro through an integrated clock gate,
+enabled by the same request that drives ``ce_in`` (``rd_en | wr_en``), with
+the test enable on ``scan_en``. The limits' per-macro figures (3.33 and
+0.89 mW) are added to each macro whatever its activity, so they stay in
+the figure. A gate adds no cycle, so the column-sum loop keeps its timing.
+
+Behind a closed gate a macro holds its last read data, where the kit's
+model gives unknown data after an idle cycle. Every reader takes read data
+only in the cycle after its own read, and assertions check it where each
+reader loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - Assertion
+   * - azimuth line and sum banks, at the capture
+     - ``read_done`` follows a read of that bank with no write
+   * - resampler window, at the landing
+     - ``landing`` follows a read of the buffer that ``landing_buf`` names
+   * - resampler lanes, at the select stage
+     - ``select_lanes[i]`` follows a fetch of lane ``i``'s kernel
+
+A lane loads its weights on every tick of its own clock, line ends
+included, where no fetch came before, and never uses them there, so its
+check sits at the select stage and not at the load.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Register groups that load rarely, or that load a value only to clear it,
+get a clock gate of their own where one enable covers the whole group. The
+choice comes from release 1.3.1's instance power in the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Window power in release 1.3.1 (mW)
+     - Gate enable
+   * - azimuth line-bank captures (7)
+     - 812
+     - 1.12
+     - a read landing, and the clearing cycle after it or after a reset cycle
+   * - azimuth sum-bank captures (2)
+     - 256
+     - 0.42
+     - as the line banks
+   * - ``u_range.cfg``
+     - 176
+     - 0.21
+     - first beat of a frame
+   * - ``u_azimuth.frame_cfg``
+     - 168
+     - 0.20
+     - first beat of a frame
+   * - ``u_azimuth.out_cfg``
+     - 165
+     - 0.20
+     - first output word of a frame
+   * - ``u_resample.line_head``
+     - 161
+     - 0.19
+     - a line record taken or moved up
+   * - ``u_resample.line_next``
+     - 161
+     - 0.19
+     - a line record arriving
+
+A capture register cleared in every other cycle so that the banks merge by
+OR. Behind its gate it is clocked only to load a read and to clear in the
+cycle after, and from the second cycle of a reset to the first after it,
+so it still holds zero whenever its bank is not read. Gating these groups
+is worth about 2 mW of clock-pin power. Larger groups that load in most
+cycles of the window (the resampler window and results, the lanes'
+products, the pass-through stages, which already have gates) were left as
+they were.
+
+Test
+~~~~
+
+Every clock gate's test enable is ``scan_en``, so scan shift opens every
+gate and each flop behind one shifts. Shift is timed as before. The scan
+check counts the gates whose test enable is anything other than
+``scan_en`` through buffers, and fails on one. A gate that synthesis might
+infer comes with its test enable on a tie cell. The scan swap connects any
+such test enable to ``scan_en``, and in release 1.4 it finds none, since
+every gate is written in the RTL.

@@ -62,3 +62,11 @@ r26,base,signoff,60cdb84+eco+revision+mask,+28.9,0.0,+10.2,0,0,,,development mak
 r26,strip,signoff,60cdb84+eco+revision+mask,+13.3,0.0,+10.2,0,0,,,development run of the strip: 29 checks passed; faults and record as the base; every own check passed; 19 nets rerouted
 r27,base,signoff,60cdb84+eco+revision+mask,+28.9,0.0,+10.2,0,0,9044,50.8,release 1.3.1: make signoff RELEASE=1.3.1 in one clean checkout of a7dda8a: SIGNOFF PASS 30 checks and every own check; release run PASS 31; start digests equal the recorded ones; cluster b1_03; 19 nets rerouted; 12 mask layers M2-M7 and V1-V6; new paths +87.4 ps setup at SS and +31.1 ps hold at FF; power 108.2 mW; ir 1.59%
 r27,strip,signoff,60cdb84+eco+revision+mask,+13.3,0.0,+10.2,0,0,9013,55.9,release 1.3.1 strip in the same checkout: SIGNOFF PASS 30 checks and every own check; release run PASS 31; cluster b1_02; 19 nets rerouted; same 12 mask layers; new paths +119.9 ps and +25.3 ps; release 1.1's final DEFs equal r19's
+r28,base,power,60cdb84+eco+revision+mask,,,,,,,,release 1.3.1 (run r27's base) in release 1.4's imaging window (7100 to 9000 ns): 121.72 mW of which macros 84.47; whole run 108.18 mW (run r27)
+r28,strip,power,60cdb84+eco+revision+mask,,,,,,,,release 1.3.1's strip in the same window: 121.48 mW of which macros 84.59; whole run 108.17 mW
+r28,base,layout,60cdb84+eco+revision+mask+power,+16.2,0.0,+10.4,,,,,release 1.4's first finished base in the working tree; 90.37 mW in the window; flow's own figures
+r28,strip,layout,60cdb84+eco+revision+mask+power,+24.9,0.0,+11.1,,,,,first strip; lane 0 kernel 52 ps ahead of the registers until a leaf had to clock a flop; clk skew 30.8 ps at SS with the gate at the macro pin
+r29,base,layout,60cdb84+eco+revision+mask+power,+17.8,0.0,+10.3,0,0,,50.3,b388840 in the working tree: scan_en tree 184.9 ps of slew against 150 ps (two leaves pushed out of full channels); clk skew 30.1 ps at SS and 27.7 ps at FF
+r29,strip,layout,60cdb84+eco+revision+mask+power,,,,,,,,b388840 in the working tree: scan_en tree 189.9 ps of slew; clk skew 31.3 ps at SS on the balance's measure
+r29,base,signoff,60cdb84+eco+revision+mask+power,+23.3,0.0,+9.2,0,0,9251,50.3,release 1.4: make signoff RELEASE=1.4 in one clean checkout of 1dde83e fast-forwarded to 487bde8: SIGNOFF PASS 30 checks; 91.34 mW in the window; clk skew 33.5 and 31.0 ps and clock slew 67.3 ps at TT open; ir 1.48%
+r29,strip,signoff,60cdb84+eco+revision+mask+power,+23.6,0.0,+10.0,0,0,9068,55.4,release 1.4 strip in the same checkout: SIGNOFF PASS 30 checks; 90.33 mW in the window; clk skew 30.9 ps at SS open; scan_en slew 146.0 ps; ir 1.48%
