@@ -511,7 +511,7 @@ $(BUILD_ROOT)/spare/$(VARIANT)/final.def: FORCE
 endif
 
 # eq-final proves the finished netlist of release 1.4's revision.
-$(LAYOUT_DIR)/eq-final.pass: $(LAYOUT_DIR)/eco.done $(LAYOUT_ROOT)/base/synth.v $(EQUIV_INPUTS)
+$(LAYOUT_DIR)/eq-final.pass: $(LAYOUT_DIR)/eco.done $(LAYOUT_DIR)/final.v $(LAYOUT_ROOT)/base/synth.v $(EQUIV_INPUTS)
 	@echo "$(EQUIV) $(LAYOUT_DIR)/eq-final $(LAYOUT_DIR)/final.v ..."
 	@$(EQUIV) $(LAYOUT_DIR)/eq-final $(LAYOUT_DIR)/final.v $(LAYOUT_ROOT)/base/synth/stages $(LAYOUT_ROOT)/base/synth/libraries.txt $(SYNTH_RTL) \
 	  || { echo "EQ-FINAL $(VARIANT): the finished netlist is not proved equal to the RTL"; exit 1; }
