@@ -22,11 +22,12 @@ needs = ["build/power/base/final.v"]
 
 # EQUIVALENCE OF THE FINISHED NETLIST
 # One macro's clock gate with its enable on a constant, so that the macro is
-# never clocked.
+# never clocked. The proof's stamp goes with it, and the netlist is not
+# remade, since the copy lacks the layout databases that it is made from.
 [[fault]]
 name = "gate_enable_tied_power"
-build = "tclsh tests/faults/tie_gate_test_enable.tcl build/power/base/final.v ENA"
-command = "make -o build/power/base/eco.done -o build/power/base/synth.v eq-final RELEASE=1.4"
+build = "tclsh tests/faults/tie_gate_test_enable.tcl build/power/base/final.v ENA && rm -f build/power/base/eq-final.pass"
+command = "make -o build/power/base/eco.done -o build/power/base/final.v -o build/power/base/synth.v eq-final RELEASE=1.4"
 says = "EQ-FINAL base: the finished netlist is not proved equal"
 needs = ["build/power/base/final.v", "build/power/base/synth.v"]
 
