@@ -300,7 +300,7 @@ What differs from release 1.3.1 (figures of run r29 against run r27):
      - 1,363 or 1,364 flops each
    * - Static IR drop inside the block
      - 1.59%
-     - {{IR}}
+     - 1.48% (both)
 
 The macro figures within these are estimates: the kit's memory model is
 typical only and charges every clock edge whether or not the memory is

@@ -1,5 +1,5 @@
 Run r29: release 1.4 signed off from one clean checkout
-======================================================
+=======================================================
 
 One clean clone of commit 1dde83e, with ``make signoff RELEASE=1.4
 SIGNOFF_ARGS=--record`` for the base and, once the base's layouts were
@@ -15,7 +15,21 @@ It rebuilt no stage, since no stage's inputs had changed. The first
 one release-only fault, a long clock wire under the clock-tree check,
 could not pass on the clean base, whose clock-tree check stands open. That
 fault moved to the strip in commit e8c21d3, and ``signoff run --release``
-then ran on both revisions at that commit, in the same checkout.
+then ran on both revisions at that commit, in the same checkout. The
+strip's passed. The base's failed on one fault: with the finished netlist
+tied at one gate's enable, ``make eq-final`` found its stamp, written by
+the own checks, newer than the stamp's inputs, which did not list that
+netlist, and proved nothing. Commit 819fe06 lists it, as the metal
+change's proof does. Pulling that commit also brought the clock-tree
+script's new comment, so make ran that stage again in the checkout. Its
+database came out unchanged, since the routing stage's stamp of it did not
+change, and no later stage ran. The base's release run at 819fe06 was
+stopped during its faults: the fault's copy of the project lacks the
+layout databases, so make, now seeing the netlist as an input, set about
+making the layout again there, which would have replaced the planted
+netlist. Commit b746514 has the fault remove the proof's stamp and keep
+the netlist from being remade, and the base's release run ran again at
+that commit.
 
 Start
 -----
@@ -129,9 +143,11 @@ Sign-off
        clock-tree check failed, both in ``signoff/pending``
      - SIGNOFF PASS, 30 checks (faults 4 of 4); own checks: targets
        failed, in ``signoff/pending``
-   * - ``signoff run --release``, e8c21d3
-     - {{BASE_RELEASE}}
-     - {{STRIP_RELEASE}}
+   * - ``signoff run --release``
+     - e8c21d3: SIGNOFF FAIL, faults 11 of 12; 819fe06: stopped in its
+       faults; b746514: {{BASE_RELEASE}}
+     - e8c21d3: SIGNOFF PASS, 31 checks (faults 5 of 5 with the long clock
+       wire, record 19 of 19)
    * - Power in the window (goal 95.0 mW)
      - 91.3 mW
      - 90.3 mW

@@ -35,15 +35,15 @@ the imaging window of the workload at 800 ps (7,100 to 9,000 ns), where the
 block streams. Figures are from run r29: one clean clone of commit
 1dde83e built both revisions, and `make signoff RELEASE=1.4` ran in it at
 commit 487bde8, with the sign-off command recording and the project's own
-checks on the same layouts, then `signoff run --release` on both at commit
-e8c21d3 (`signoff/mld_power.toml`, `signoff/mld_power_strip.toml`). The
-two later commits changed faults and check options only, so no stage was
-built again. Release 1.3.1's figures are from runs r27 and r28. Timing is
+checks on the same layouts, then `signoff run --release` on the strip at
+commit e8c21d3 and on the base at commit b746514 (`signoff/mld_power.toml`,
+`signoff/mld_power_strip.toml`). The later commits changed faults, check
+options, a proof's stamp and a comment only, and no layout changed. Release 1.3.1's figures are from runs r27 and r28. Timing is
 at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
 
 | Target | Limit | Base | Strip | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | {{B_SO}} | {{S_SO}} | {{SO_STATUS}} |
+| Sign-off | SIGNOFF PASS | {{B_SO}} | PASS, 30 checks; release run PASS, 31 (faults 5 of 5) | {{SO_STATUS}} |
 | Power in the imaging window | `power_mw` at most 95.0 mW, 7,100 to 9,000 ns of the workload at 800 ps, SS | 91.3 mW (release 1.3.1: 121.7 mW) | 90.3 mW (121.5 mW) | met, an estimate |
 | Power over the whole run | reported | 65.9 mW (release 1.3.1: 108.2 mW) | 65.2 mW (108.2 mW) | reported, an estimate |
 | Macros' share | reported | 56.4 mW in the window (release 1.3.1: 84.5 mW), estimates from the kit's typical-only memory model, which charges every clock edge whether or not the memory is enabled, and the limits' per-macro figures | 56.4 mW (84.6 mW) | reported |
@@ -62,8 +62,8 @@ at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
 | clk skew | 30 ps at each corner | 33.5 ps at SS, 31.0 ps at FF | 30.9 ps, 23.3 ps | open (`signoff/pending`) |
 | clk insertion | 300 ps at SS | mean 292.0 ps (release 1.3.1: 256.7 ps) | 276.1 ps (258.6 ps) | met |
 | Clock slew | 60 ps at TT | 67.3 ps at two leaf inputs | 53.3 ps | base open (`signoff/pending`) |
-| Static IR drop | at most 2% per rail | 1.48% (VDD), 1.35% (VSS) | {{S_IR}} | met, an estimate |
-| DRC | no marker beyond a stock block's | 0 in 69 of 345 windows; 57,604 markers in 14 rules that stock blocks break too not judged (56,204 in release 1.3.1) | {{S_DRC}} | met, as the command judges it |
+| Static IR drop | at most 2% per rail | 1.48% (VDD), 1.35% (VSS) | 1.48%, 1.35% | met, an estimate |
+| DRC | no marker beyond a stock block's | 0 in 69 of 345 windows; 57,604 markers in 14 rules that stock blocks break too not judged (56,204 in release 1.3.1) | 0 in 65 of 322 windows; 54,247 not judged (54,207) | met, as the command judges it |
 | Views | as release 1.3.1's, read back at SS, TT and FF | GDS, LEF abstract, pin file, netlist, spare list, and SPEF, Liberty and stand-alone constraints at SS, TT and FF; every view read back (`make views-readback`) | the same | met |
 
 ## Release 1.3.1: saturation mask in metal
