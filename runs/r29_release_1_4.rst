@@ -145,7 +145,7 @@ Sign-off
        failed, in ``signoff/pending``
    * - ``signoff run --release``
      - e8c21d3: SIGNOFF FAIL, faults 11 of 12; 819fe06: stopped in its
-       faults; b746514: {{BASE_RELEASE}}
+       faults; b746514: SIGNOFF PASS, 31 checks (faults 12 of 12, record 19 of 19)
      - e8c21d3: SIGNOFF PASS, 31 checks (faults 5 of 5 with the long clock
        wire, record 19 of 19)
    * - Power in the window (goal 95.0 mW)

@@ -43,7 +43,7 @@ at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
 
 | Target | Limit | Base | Strip | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | {{B_SO}} | PASS, 30 checks; release run PASS, 31 (faults 5 of 5) | {{SO_STATUS}} |
+| Sign-off | SIGNOFF PASS | PASS, 30 checks; release run PASS, 31 (faults 12 of 12) | PASS, 30 checks; release run PASS, 31 (faults 5 of 5) | met |
 | Power in the imaging window | `power_mw` at most 95.0 mW, 7,100 to 9,000 ns of the workload at 800 ps, SS | 91.3 mW (release 1.3.1: 121.7 mW) | 90.3 mW (121.5 mW) | met, an estimate |
 | Power over the whole run | reported | 65.9 mW (release 1.3.1: 108.2 mW) | 65.2 mW (108.2 mW) | reported, an estimate |
 | Macros' share | reported | 56.4 mW in the window (release 1.3.1: 84.5 mW), estimates from the kit's typical-only memory model, which charges every clock edge whether or not the memory is enabled, and the limits' per-macro figures | 56.4 mW (84.6 mW) | reported |
@@ -238,7 +238,7 @@ is signed off by the sign-off command in both revisions: SIGNOFF PASS under
 `signoff/mld_power.toml` and `signoff/mld_power_strip.toml`, with 91.3 mW
 (base) and 90.3 mW (strip) in the imaging window against the goal of
 95.0 mW, under `make signoff RELEASE=1.4` and then `signoff run --release`
-in one clean checkout (run r29, {{RELEASE_RUNS}}). In that checkout release
+in one clean checkout (run r29, commits 1dde83e to b746514). In that checkout release
 1.3's two finished layouts, the `[frozen]` start, were built again by the
 sub-make and equal the recorded digests. Two of the project's own targets
 are open and stand in `signoff/pending`, so both revisions' `make signoff`
