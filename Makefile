@@ -78,10 +78,11 @@ METAL_RTL := $(subst $(SPARE_SRC)/,$(METAL_SRC)/,$(SPARE_RTL))
 METAL_PATCHES := eco/mask_saturation_rtl.patch $(wildcard eco/mask_saturation_bench.patch)
 
 # Release 1.4's sources are release 1.3.1's with the clock gates of the
-# macros and of some register groups on top.
+# macros and of some register groups on top, the response word left out of
+# the core reset, and the bench's read of ID cut by a core reset.
 POWER_SRC := $(BUILD_ROOT)/power/src
 POWER_RTL := $(subst $(SPARE_SRC)/,$(POWER_SRC)/,$(SPARE_RTL))
-POWER_PATCHES := power/macro_clock_gates.patch power/register_clock_gates.patch
+POWER_PATCHES := power/macro_clock_gates.patch power/register_clock_gates.patch power/response_word_rtl.patch tb/reset_read_bench.patch
 
 # Release 1.1's outline, macro row and pins are inputs of the grade, kept in
 # flow/release_1.1 as copies of the files that release 1.1's build writes:
