@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 888 ps
+     - Core clock, 800 ps (888 ps in releases 1.0 and 1.1)
    * - ``rst_n``
      - in
      - 1
@@ -152,12 +152,14 @@ Input stream rules
   low, and ``ERRORS.LENGTH`` is set. If ``tlast`` has not come on the last
   beat, the line ends there anyway, the beats after it up to and including the
   next ``tlast`` are accepted and dropped, and ``ERRORS.LENGTH`` is set. A
-  ``tuser`` on a dropped beat also sets ``ERRORS.FRAMING``. Later units
-  therefore see only whole lines.
+  ``tuser`` on a dropped beat also sets ``ERRORS.FRAMING``. These beats are
+  taken whatever ``CTRL.RUN`` is, and the input unit counts as busy until that
+  ``tlast``. Later units therefore see only whole lines.
 * ``s_axis_tready`` is low at the start of a line while ``CTRL.RUN`` is 0, and
-  while both resampler line buffers are taken. Inside a line it is high except
-  while a short line is padded. Before the first frame every beat counts as a
-  line start.
+  while both resampler line buffers are taken. Otherwise it is high at a line
+  start, from the core cycle after ``RUN`` is 1 and a line buffer is free.
+  Inside a line it is high except while a short line is padded. Before the
+  first frame every beat counts as a line start.
 * ``s_axis_tready`` may depend on ``s_axis_tvalid`` and ``s_axis_tuser`` at the
   start of a line. A master must not withdraw a beat once it is valid.
 
@@ -201,7 +203,8 @@ sequence numbers, modulo 256, starting at any value on the record with
   one and sets ``ERRORS.RECORD``. A beat 1 whose ``SEQ`` differs from the held
   beat 0 drops both and sets ``ERRORS.RECORD``. A beat 1 with no beat 0 held
   is dropped and sets ``ERRORS.RECORD``.
-* One complete record is held. While it is held, ``lp_ready`` is low.
+* One complete record is held. ``lp_ready`` is low exactly while a complete
+  record is held, and while the synchronized core reset is asserted.
 * When the resampler starts the first output line of a frame, held records
   without ``FIRST`` are dropped, each setting ``ERRORS.RECORD``, until a
   record with ``FIRST`` arrives. It is used, and its ``SEQ`` becomes the
@@ -212,7 +215,8 @@ sequence numbers, modulo 256, starting at any value on the record with
   and the next is awaited. A record with the expected number is used. A record
   ahead of it (by 1 to 127), or one with ``FIRST`` set, is kept for a later
   line, the line reuses the previous line's ``DP``, ``DV`` and ``DA``, and
-  ``ERRORS.RECORD`` is set.
+  ``ERRORS.RECORD`` is set. A record with ``FIRST`` set is kept for the next
+  frame, whatever its ``SEQ``.
 * The resampler waits for a record at every line start, so records must be
   offered for every output line. With no record held, the line does not start.
 
@@ -236,8 +240,8 @@ through ``COMMIT``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D4C4401
-     - 31:8 block identifier; 7:0 revision, 0x01 (from tie cells in release 1.3, 0x02 in release 1.3.1)
+     - 0x4D4C4402
+     - 31:8 block identifier; 7:0 revision from tie cells, 0x02 (0x01 before release 1.3.1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -307,7 +311,7 @@ through ``COMMIT``.
      - ``KERNEL_LO[p]``
      - WO
      - 
-     - 10:0 tap 0, 22:11 tap 1; one holding register for every phase
+     - 10:0 tap 0, 22:11 tap 1; one holding register serves every phase, and ``KERNEL_HI[p]`` takes the last ``KERNEL_LO`` written, whatever its ``p``
    * - 0x804 + 8p
      - ``KERNEL_HI[p]``
      - WO
@@ -316,7 +320,11 @@ through ``COMMIT``.
 
 The ``_HI`` words of the 48-bit fields use bits 15:0. ``STATUS.IDLE`` is 1
 when ``CTRL.RUN`` is 0 and no line is in any unit, from the input to the
-output port. A record held at the line-parameter port does not count. Kernel addresses read 0 without an error.
+output port. A record held at the line-parameter port does not count. With
+``RUN`` at 0, ``IDLE`` reads 1 from the second core cycle after the last
+output beat is taken, and at most 32 core cycles after the last beat (padding
+included) of a line that gives no output line. Kernel addresses read 0
+without an error.
 
 Commit
 ~~~~~~
@@ -367,6 +375,9 @@ event and a clearing write meet in one core cycle, the bit stays set.
      - a resampler output is clamped at 65535 (``r > 65535`` in the
        specification, section Resampler)
 
+``FRAMING``, ``LENGTH``, and ``RECORD`` for a dropped beat, are set within
+two core cycles of the beat that causes them. ``STEP``, and ``RECORD`` for a
+line start, are set before that line's first output beat is presented.
 ``ERRORS`` is reset by ``rst_n`` with the rest of the core. ``SATURATION``
 came with release 1.1, and in release 1.0 bit 4 reads 0.
 
@@ -395,11 +406,13 @@ APB timing
 ~~~~~~~~~~
 
 Every access is carried to the core clock and back, so ``pready`` rises a
-bounded number of ``pclk`` cycles after the access phase starts (at most 8
-when ``clk`` runs at 888 ps). While the core is in reset, as seen through its
-synchronizer in the ``pclk`` domain, an access answers ``PSLVERR`` within 4
-``pclk`` cycles of its access phase, and an access already under way when the
-core reset is seen ends with ``PSLVERR`` within 4 ``pclk`` cycles of that.
+bounded number of ``pclk`` cycles after the access phase starts, at most 8
+when ``clk`` runs at 800 or 888 ps. A write takes effect in the core in the
+cycle in which the core acknowledges it, before its ``pready`` rises. While
+the core is in reset, as seen through its synchronizer in the ``pclk``
+domain, an access answers ``PSLVERR`` within 4 ``pclk`` cycles of its access
+phase, and an access already under way when the core reset is seen ends with
+``PSLVERR`` within 4 ``pclk`` cycles of that.
 Such an access may or may not have taken effect in the core before the reset,
 and the core reset clears every register anyway. An access whose setup phase
 sees the core in reset answers ``PSLVERR`` even if the core leaves reset before

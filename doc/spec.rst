@@ -10,7 +10,8 @@ ground range, with positions from a second-order recursion that is reloaded
 per line from a line-parameter port. Results leave as 16-bit power on a 64-bit
 AXI4-Stream to the east. A 512-bit raw-echo bus crosses the block from west to
 east through two register stages. The block is flat, in ASAP7, on one core
-clock of 888 ps, with APB3 configuration on its own 100 MHz clock.
+clock of 800 ps (888 ps in releases 1.0 and 1.1), with APB3 configuration on
+its own 100 MHz clock.
 
 What is seen at the ports and registers is given in the Gallegos-MLD
 interface note. This document gives the arithmetic, the units and their
