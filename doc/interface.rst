@@ -414,7 +414,10 @@ domain, an access answers ``PSLVERR`` within 4 ``pclk`` cycles of its access
 phase, and an access already under way when the core reset is seen ends with
 ``PSLVERR`` within 4 ``pclk`` cycles of that.
 Such an access may or may not have taken effect in the core before the reset,
-and the core reset clears every register anyway. An access whose setup phase
+and the core reset clears every register anyway. An access that ends with
+``OKAY`` returns the register's value. In releases before 1.4 a core reset
+clears the response word too, so a read cut by it between about the first and
+third ``pclk`` edge of its access phase can end ``OKAY`` with 0x00000000. An access whose setup phase
 sees the core in reset answers ``PSLVERR`` even if the core leaves reset before
 its access phase.
 

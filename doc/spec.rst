@@ -329,7 +329,9 @@ The APB bridge runs on ``pclk``. It turns each access into a four-phase
 request and acknowledge handshake to the register file on ``clk``. The
 request and its address and data are held stable from the request's rise to
 the acknowledge's rise, and the response word is held from the acknowledge's
-rise until the request falls. The core takes a request only after it has seen
+rise until the request falls. The response word is loaded only with the
+acknowledge's rise and is left out of the core reset, because the bridge can
+be taking it when a core reset clears the acknowledge. The core takes a request only after it has seen
 it low once since its own reset, and only while the APB side is out of reset.
 The bridge raises a request only while it sees the acknowledge low.
 
