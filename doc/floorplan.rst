@@ -695,13 +695,13 @@ bound of 150 ps. The placed estimate at the end of the clock-tree step
 picks out the same seven leaves (126 to 212 ps, every other leaf 122 ps or
 less), and the routed figures came within about 10% of it. In release 1.4
 each leaf whose loads read more than 120 ps there steps up through BUFx8,
-BUFx12f and BUFx16f until they don't. In run r29 that took 19 leaves of
-the base and 4 of the strip, and the routed trees read 130.7 ps (base) and
-146.0 ps (strip) at worst. One leaf of the base, whose 22 loads lie in
-three channels, stays at 127.5 ps on the estimate as a BUFx16f. A faster
-leaf brings ``scan_en`` to its flops sooner, so hold from the pin is timed
-again after the step, and the delay stage at the root would grow if it fell
-below its target. It did not, and the routed base holds 17.5 ps at FF.
+BUFx12f and BUFx16f until they don't. In run r30 that took 11 leaves of
+the base and 6 of the strip, and the routed trees read 129.3 ps (base) and
+144.5 ps (strip) at worst. One leaf of the base stays at 145.1 ps on the
+estimate as a BUFx16f. A faster leaf brings ``scan_en`` to its flops
+sooner, so hold from the pin is timed again after the step, and the delay
+stage at the root would grow if it fell below its target. It did not, and
+the routed base holds 36.8 ps at FF.
 
 Enable budgets
 ~~~~~~~~~~~~~~
@@ -712,7 +712,7 @@ than the macro's. Most enables come from request registers and keep 80 ps
 or more. The line buffers' read enable is combinational (an add, a compare
 and a mux ahead of it), and is the tightest. Each gate enable's slack at SS
 is written after the tree, before routing, to ``cts_func_macro_gates.rpt``.
-In run r29 the tightest were the line buffers' and the lane 0 kernel's,
-79.8 to 101.5 ps in the base and 99.0 to 181.5 ps in the strip, and every
-other enable kept 142 ps or more. The gated macros' clock pins read 36.7 to
-51.4 ps of slew at SS there.
+In run r30 the tightest were the line buffers', 83.1 and 110.5 ps in the
+base and 114.7 and 116.5 ps in the strip, and every other enable kept
+175 ps or more. The gated macros' clock pins read 36.9 to 54.9 ps of slew
+at SS there.

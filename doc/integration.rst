@@ -266,12 +266,15 @@ of their own (Gallegos-MLD specification, section Power while streaming).
 It drops in for release 1.3.1, and so for releases 1.3, 1.2 and 1.1:
 outline, ports, supply pins and the layer, place and order of every signal
 pin are release 1.3's, ``ID`` reads 0x4D4C4402 and every register behaves
-as in release 1.3.1. ``make views RELEASE=1.4`` writes its views into
+as in release 1.3.1. A read cut by a core reset ends with ``PSLVERR`` or
+returns the register's value, where release 1.3.1 can answer ``OKAY`` with
+0x00000000 (Gallegos-MLD interface, section APB timing). ``make views
+RELEASE=1.4`` writes its views into
 ``build/power/base/views`` and ``build/power/strip/views`` under the same
 names, with the spare list of a fresh pool: 33 whole clusters and two
 ``pclk`` flops, with the revision field's ties at 0x02.
 
-What differs from release 1.3.1 (figures of run r29 against run r27):
+What differs from release 1.3.1 (figures of run r30 against run r27):
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +284,10 @@ What differs from release 1.3.1 (figures of run r29 against run r27):
      - Release 1.4
    * - Power in the imaging window (7,100 to 9,000 ns), SS
      - 121.7 mW (base), 121.5 mW (strip)
-     - 91.3 mW (base), 90.3 mW (strip)
+     - 90.5 mW (base), 90.8 mW (strip)
    * - Power over the whole workload run, SS
      - 108.2 mW (both)
-     - 65.9 mW (base), 65.2 mW (strip)
+     - 65.3 mW (base), 65.6 mW (strip)
    * - Macro clocks
      - every edge
      - through an integrated clock gate per macro, open while that macro
@@ -322,26 +325,26 @@ budgets count from moves (sign-off's clocks check):
      - Strip, 1.4
    * - SS
      - 256.7 ps
-     - 292.0 ps
+     - 275.2 ps
      - 258.6 ps
-     - 276.1 ps
+     - 279.1 ps
    * - TT
      - 190.1 ps
-     - 215.7 ps
-     - 193.5 ps
      - 204.8 ps
+     - 193.5 ps
+     - 207.3 ps
    * - FF
      - 153.2 ps
-     - 173.6 ps
+     - 165.9 ps
      - 157.5 ps
-     - 165.3 ps
+     - 168.0 ps
 
-The clock arrives 8 to 35 ps later than in release 1.3.1, since 27 more
+The clock arrives 10 to 21 ps later than in release 1.3.1, since 27 more
 gates put a gate and its own tree between the root and more of the flops,
 and the tree builder balances the rest to them. Sign-off holds every port
-register within 15.3 ps (base) and 7.1 ps (strip) of the mean, in a window
+register within 8.5 ps (base) and 12.6 ps (strip) of the mean, in a window
 of 40 ps. ``scan_en`` is still timed from the pin's clock edge. Its hold
-at FF keeps 17.5 ps in the base and 40.9 ps in the strip, against 39.3 and
+at FF keeps 36.8 ps in the base and 46.7 ps in the strip, against 39.3 and
 33.9 ps in release 1.3.1.
 
 Behind a closed gate a macro keeps the data of its last read on its

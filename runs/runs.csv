@@ -70,3 +70,5 @@ r29,base,layout,60cdb84+eco+revision+mask+power,+17.8,0.0,+10.3,0,0,,50.3,b38884
 r29,strip,layout,60cdb84+eco+revision+mask+power,,,,,,,,b388840 in the working tree: scan_en tree 189.9 ps of slew; clk skew 31.3 ps at SS on the balance's measure
 r29,base,signoff,60cdb84+eco+revision+mask+power,+23.3,0.0,+9.2,0,0,9251,50.3,release 1.4: make signoff RELEASE=1.4 in one clean checkout of 1dde83e fast-forwarded to 487bde8: SIGNOFF PASS 30 checks; 91.34 mW in the window; clk skew 33.5 and 31.0 ps and clock slew 67.3 ps at TT open; ir 1.48%
 r29,strip,signoff,60cdb84+eco+revision+mask+power,+23.6,0.0,+10.0,0,0,9068,55.4,release 1.4 strip in the same checkout: SIGNOFF PASS 30 checks; 90.33 mW in the window; clk skew 30.9 ps at SS open; scan_en slew 146.0 ps; ir 1.48%
+r30,base,signoff,60cdb84+eco+revision+mask+power+response,+20.5,0.0,+9.2,0,0,9068,50.3,release 1.4 with the response word out of the core reset: make signoff RELEASE=1.4 and signoff run --release in one clean checkout of a6b6ecf: SIGNOFF PASS 29 checks and release run 30; 90.49 mW in the window; clk skew 31.1 ps at SS open; clock slew 47.0 ps at TT; ir 1.48%
+r30,strip,signoff,60cdb84+eco+revision+mask+power+response,+21.0,0.0,+9.8,0,0,9136,55.4,release 1.4 strip in the same checkout: SIGNOFF PASS 29 checks and release run 30; 90.83 mW in the window; clk skew 33.0 ps at SS and 34.2 ps at FF open; scan_en slew 144.5 ps; ir 1.48%
