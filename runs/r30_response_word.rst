@@ -143,6 +143,19 @@ cell that narrows the range. The targets check reads the finished base at
 base's clock slew, 67.3 ps at TT in run r29, reads 47.0 ps on this tree,
 so that row is gone.
 
+The early and late arrival of every ``clk`` register and macro clock pin of
+both finished layouts, read the way the targets check reads them (derates
+off, extracted), put the ends of the range in two places. At SS the
+earliest pins hang mostly on ungated leaves, and in the base the latest on
+leaves behind release 1.4's register-group gates (line bank 6's capture
+gate, the resampler's head and next gates). The registers alone span
+31.1 ps (base) and 30.5 ps (strip). At FF the registers span 26.6 and 27.3 ps, and the latest pins are
+the clock pins of the resampler's macros (the lane kernels and line
+buffers, behind their gates and ``clkbuf_macro`` buffers), up to 7 ps after
+the latest register. A fix then has to pull in the gated register leaves at
+SS and the resampler's macro branches at FF, which flavour moves alone did
+not do. It was not tried in this run.
+
 .. list-table::
    :header-rows: 1
 
