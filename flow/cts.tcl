@@ -231,13 +231,19 @@ foreach {inst net} $macro_clocks {
     [$inst findITerm $macro_clock_pin] connect $buffer_net
     $buffer setLocation {*}[$nearest getLocation]
   } else {
-    # The gate moves beside the leaf, and drives the macro through the
-    # buffer, since the gate alone gives the macro pin about 360 ps of slew
-    # at SS. Fed at the macro's pin instead, the tree's wire to the gate put
-    # a kernel macro of the strip 12 ps after the latest register.
+    # The gate and its buffer stand beside the leaf, since the gate alone
+    # gives the macro pin about 360 ps of slew at SS. They are two cells
+    # where a register has one leaf, so the gate is fed from the net above
+    # the leaf's driver, and the balance slows the branch by flavour to meet
+    # the registers.
     set gated_net [[$gate findITerm GCLK] getNet]
     $gated_net setSigType CLOCK
-    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    set feed_net [[$nearest findITerm A] getNet]
+    set upper [[$feed_net getFirstOutput] getInst]
+    if {[[$upper getMaster] getName] in $tree_buffers} {
+      set feed_net [[$upper getFirstInput] getNet]
+    }
+    [$gate findITerm CLK] connect $feed_net
     [$inst findITerm $macro_clock_pin] disconnect
     [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $buffer_net
