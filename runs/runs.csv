@@ -72,3 +72,13 @@ r29,base,signoff,60cdb84+eco+revision+mask+power,+23.3,0.0,+9.2,0,0,9251,50.3,re
 r29,strip,signoff,60cdb84+eco+revision+mask+power,+23.6,0.0,+10.0,0,0,9068,55.4,release 1.4 strip in the same checkout: SIGNOFF PASS 30 checks; 90.33 mW in the window; clk skew 30.9 ps at SS open; scan_en slew 146.0 ps; ir 1.48%
 r30,base,signoff,60cdb84+eco+revision+mask+power+response,+20.5,0.0,+9.2,0,0,9068,50.3,release 1.4 with the response word out of the core reset: make signoff RELEASE=1.4 and signoff run --release in one clean checkout of a6b6ecf: SIGNOFF PASS 29 checks and release run 30; 90.49 mW in the window; clk skew 31.1 ps at SS open; clock slew 47.0 ps at TT; ir 1.48%
 r30,strip,signoff,60cdb84+eco+revision+mask+power+response,+21.0,0.0,+9.8,0,0,9136,55.4,release 1.4 strip in the same checkout: SIGNOFF PASS 29 checks and release run 30; 90.83 mW in the window; clk skew 33.0 ps at SS and 34.2 ps at FF open; scan_en slew 144.5 ps; ir 1.48%
+r31,base,eco,60cdb84+eco+revision+mask+power+response,,,,,,,,development layout on run r30's checkout: macro buffer at the macro pin and the x1 gate beside the leaf; clk skew 36.1 ps at SS and 26.6 ps at FF (targets check)
+r31,strip,eco,60cdb84+eco+revision+mask+power+response,,,,,,,,the same development layout: clk skew 54.7 and 40.6 ps; the x1 gate drove the 21.5 um wire to the buffer
+r31,base,eco,60cdb84+eco+revision+mask+power+response,,,,,,,,development layout: macro buffer at the macro pin and the gate sized up to ICGx2; clk skew 31.4 and 23.6 ps
+r31,strip,eco,60cdb84+eco+revision+mask+power+response,,,,,,,,the same development layout: clk skew 35.6 and 33.5 ps; lane 1 kernel 8.7 ps after the latest register at FF
+r31,base,eco,60cdb84+eco+revision+mask+power+response,+26.5,0.0,+10.4,,,,,development layout: one ICGx8DC at the macro pin and no macro buffer; the flow's own timing; clk skew 27.5 and 25.5 ps
+r31,strip,eco,60cdb84+eco+revision+mask+power+response,+25.6,0.0,+10.4,,,,,the same development layout: clk skew 30.7 and 29.7 ps
+r31,base,eco,60cdb84+eco+revision+mask+power+response,+28.3,0.0,+10.4,,,,,development layout of commit 608c09e's tree step (gate fed from the net above its leaf): the flow's own timing; clk skew 29.3 and 25.4 ps
+r31,strip,eco,60cdb84+eco+revision+mask+power+response,+16.4,0.0,+7.3,,,,,the same development layout: clk skew 26.9 and 26.5 ps
+r31,base,signoff,60cdb84+eco+revision+mask+power+response,+35.3,0.0,+10.5,0,0,8937,50.3,release 1.4 with the macro gates fed from the net above their leaf: make signoff RELEASE=1.4 and signoff run --release in one clean checkout of 608c09e: SIGNOFF PASS 29 checks and release run 30; 90.18 mW in the window; clk skew 29.3 and 25.4 ps; every own check passed; ir 1.48%
+r31,strip,signoff,60cdb84+eco+revision+mask+power+response,+26.1,0.0,+6.7,0,0,8953,55.4,release 1.4 strip in the same checkout: SIGNOFF PASS 29 checks and release run 30; 90.55 mW in the window; clk skew 26.9 and 26.5 ps; every own check passed; scan_en slew 124.7 ps; ir 1.48%

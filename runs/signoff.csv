@@ -71,19 +71,19 @@ mld-base-power,bench_cycles,12202
 mld-base-power,bench_in_samples_per_cycle,4
 mld-base-power,bench_out_samples_per_lane_cycle,1.0022
 mld-base-power,bench_slow_output_in_samples_per_cycle,2.6366
-mld-base-power,cell_area_um2,9067.62
+mld-base-power,cell_area_um2,8937.04
 mld-base-power,core_area_um2,32118.2
 mld-base-power,die_area_um2,32517.4
 mld-base-power,excepted_endpoints,768
 mld-base-power,exceptions,10
-mld-base-power,hold_slack_ns,0.009232
+mld-base-power,hold_slack_ns,0.010451
 mld-base-power,max_delays_ns,0.8
 mld-base-power,period_ns,0.8
-mld-base-power,power_mw,90.491
-mld-base-power,setup_slack_ns,0.020469
+mld-base-power,power_mw,90.1768
+mld-base-power,setup_slack_ns,0.035322
 mld-base-power,synth_cells,46875
 mld-base-power,timed_endpoints,47936
-mld-base-power,wire_length_um,614170
+mld-base-power,wire_length_um,595182
 mld-base-spare,bench_cycles,12202
 mld-base-spare,bench_in_samples_per_cycle,4
 mld-base-spare,bench_out_samples_per_lane_cycle,1.0022
@@ -173,19 +173,19 @@ mld-strip-power,bench_cycles,12202
 mld-strip-power,bench_in_samples_per_cycle,4
 mld-strip-power,bench_out_samples_per_lane_cycle,1.0022
 mld-strip-power,bench_slow_output_in_samples_per_cycle,2.6366
-mld-strip-power,cell_area_um2,9136.13
+mld-strip-power,cell_area_um2,8952.7
 mld-strip-power,core_area_um2,30708.5
 mld-strip-power,die_area_um2,31100.9
 mld-strip-power,excepted_endpoints,768
 mld-strip-power,exceptions,10
-mld-strip-power,hold_slack_ns,0.009762
+mld-strip-power,hold_slack_ns,0.006727
 mld-strip-power,max_delays_ns,0.8
 mld-strip-power,period_ns,0.8
-mld-strip-power,power_mw,90.8339
-mld-strip-power,setup_slack_ns,0.021002
+mld-strip-power,power_mw,90.5503
+mld-strip-power,setup_slack_ns,0.026051
 mld-strip-power,synth_cells,46875
 mld-strip-power,timed_endpoints,47936
-mld-strip-power,wire_length_um,614340
+mld-strip-power,wire_length_um,613811
 mld-strip-spare,bench_cycles,12202
 mld-strip-spare,bench_in_samples_per_cycle,4
 mld-strip-spare,bench_out_samples_per_lane_cycle,1.0022
