@@ -651,18 +651,17 @@ work on it began. Every finding stands and is covered as below.
        SS and moves the pin's arrival by tens of ps against a 30 ps bound.
      - high
      - The gate is hung with its macro: its clock input leaves the net
-       before the tree is built, and afterwards the gate is placed and fed
-       beside the nearest leaf that clocks flops, with the BUFx8 macro
-       buffer beside it, between gate and pin. Arrival and slew at each
-       gated macro and each gate enable's slack are read after the tree,
-       before routing.
+       before the tree is built, and afterwards the gate is placed beside
+       the nearest leaf that clocks flops and fed from the net that drives
+       that leaf, with the BUFx8 macro buffer beside it, between gate and
+       pin. Arrival and slew at each gated macro and each gate enable's
+       slack are read after the tree, before routing.
      - ``cts_func_macro_gates.rpt`` of each revision; the clock-tree check
        (slew at every clock pin, each macro's arrival against the mean) and
        the targets check's skew at SS and FF in both revisions (run records
-       r28 and r29). In run r29 the gated macros sat within 17.4 ps of the
-       mean arrival at every corner, while the skew (33.5 ps in the base,
-       30.9 ps in the strip) and the base's clock slew stay open in
-       ``signoff/pending``
+       r28, r29 and r31). In run r31 the gated macros sat within 8.6 ps
+       (base) and 12.3 ps (strip) of the mean arrival at every corner, and
+       the skew read 29.3 and 26.9 ps at SS, 25.4 and 26.5 ps at FF
    * - P2
      - Gates that synthesis infers come with their test enable on a tie
        cell, and the scan swap connects only flops, so a flop behind such a
@@ -681,11 +680,11 @@ work on it began. Every finding stands and is covered as below.
        the lane gates' depth, 128 ps ahead of the macro pin, would leave it
        about -12 ps.
      - medium
-     - The macro gates hang at leaf depth, and each gate enable's setup
-       slack at SS is read after the tree, before routing.
-     - ``cts_func_macro_gates.rpt`` of each revision (run r29: 79.8 ps in
-       the base and 99.0 ps in the strip at worst, on the line buffers),
-       and setup at SS in both modes in sign-off (run r29)
+     - The macro gates hang one level above the leaves, and each gate
+       enable's setup slack at SS is read after the tree, before routing.
+     - ``cts_func_macro_gates.rpt`` of each revision (run r31: 44.3 ps in
+       the base and 42.6 ps in the strip at worst, on the line buffers),
+       and setup at SS in both modes in sign-off (run r31)
    * - P4
      - Macro gating alone saves 27.72 mW in the window, 94.0 mW left,
        against a plan that said register gating was needed; the 1 mW left
@@ -747,13 +746,14 @@ base's placed clock tree, found the guards that keep it out of release
        that should have moved gates up the tree found none of them. The
        strip's earliest pin is behind the new ``out_cfg`` gate.
      - medium
-     - The gate stands beside the leaf, as the plan has it. The balance on
-       the routed tree takes one more step in release 1.4: a cell above the
-       earliest pin moves slower, or one above the latest faster, while that
-       narrows the range at SS. The ``scan_en`` tree is judged on the
-       finished layout.
+     - The gate stands beside the leaf, as the plan has it, and is fed from
+       the net that drives the leaf, so that the balance can slow its branch
+       to meet the registers. The balance on the routed tree takes one more
+       step in release 1.4: a cell above the earliest pin moves slower, or
+       one above the latest faster, while that narrows the range at SS. The
+       ``scan_en`` tree is judged on the finished layout.
      - The targets check's skew at SS and FF and ``make scan-enable-tree``
-       on both finished revisions (run r29)
+       on both finished revisions (run r31)
    * - PR3
      - With the gate beside the leaf, the line buffers' gate enables keep
        22.3 ps (base) and 9.7 ps (strip) at the clock tree's estimate,

@@ -662,20 +662,22 @@ afterwards. With the gate in the wrapper, the gate goes with its macro:
   clock input leaves the net. The ``scan_en`` tree is planned with the gate
   there.
 - After the tree, the gate is placed beside the leaf buffer nearest the
-  macro's clock pin that clocks flops, and fed from that leaf's input net,
-  so that it sees the leaf's latency. A buffer high in the tree that feeds
+  macro's clock pin that clocks flops. A buffer high in the tree that feeds
   only clock gates does not count as a leaf: in the strip's first tree one
   such buffer put the lane 0 kernel 52 ps ahead of the registers.
 - The BUFx8 macro buffer stands beside the gate and drives the wire to the
   macro pin. The gate alone gives that pin about 360 ps of slew at SS.
+- Gate and buffer are two cells where a register has one leaf buffer, so
+  the gate is fed from the net that drives the leaf, one level up, where
+  the registers also have two cells below them.
 - The gate's test enable then moves to the nearest leaf buffer of the
   ``scan_en`` tree, since the tree was planned with the gate at the macro's
   pin, up to 15 um away.
 
-The gate adds its own delay, and its late arc is slower than its early one,
-so a gated macro sits near the late end of the registers' range. The
-balance on the routed tree swaps the flavour of tree cells, gates and macro
-buffers included, towards the middle of that range. In release 1.4 it ends
+Fed from one level up, a gated macro starts ahead of its leaf's registers.
+The balance on the routed tree swaps the flavour of tree cells, gates and
+macro buffers included, towards the middle of the registers' range, and so
+slows the macro branches to meet them. In release 1.4 it ends
 with a step on the two extreme pins, which moves a cell above the earliest
 pin slower, or one above the latest faster, while that narrows the range
 at SS and keeps FF within the bound. The new register gates put the
@@ -695,24 +697,24 @@ bound of 150 ps. The placed estimate at the end of the clock-tree step
 picks out the same seven leaves (126 to 212 ps, every other leaf 122 ps or
 less), and the routed figures came within about 10% of it. In release 1.4
 each leaf whose loads read more than 120 ps there steps up through BUFx8,
-BUFx12f and BUFx16f until they don't. In run r30 that took 11 leaves of
-the base and 6 of the strip, and the routed trees read 129.3 ps (base) and
-144.5 ps (strip) at worst. One leaf of the base stays at 145.1 ps on the
-estimate as a BUFx16f. A faster leaf brings ``scan_en`` to its flops
-sooner, so hold from the pin is timed again after the step, and the delay
-stage at the root would grow if it fell below its target. It did not, and
-the routed base holds 36.8 ps at FF.
+BUFx12f and BUFx16f until they don't. In run r31 that took one leaf of
+the base and five of the strip, each as a BUFx8, and the routed trees read
+128.2 ps (base) and 124.7 ps (strip) at worst. A faster leaf brings
+``scan_en`` to its flops sooner, so hold from the pin is timed again after
+the step, and the delay stage at the root would grow if it fell below its
+target. It did not, and the routed trees hold 46.2 ps (base) and 54.4 ps
+(strip) at FF.
 
 Enable budgets
 ~~~~~~~~~~~~~~
 
-A gate's setup is taken at its own clock pin, which the tree reaches a
-leaf buffer ahead of the macro's, and an ICG's setup is about 20 ps larger
-than the macro's. Most enables come from request registers and keep 80 ps
-or more. The line buffers' read enable is combinational (an add, a compare
+A gate's setup is taken at its own clock pin, which the tree reaches the
+gate's and the macro buffer's delay ahead of the macro's, and an ICG's
+setup is about 20 ps larger than the macro's. Most enables come from
+request registers and keep 80 ps or more. The line buffers' read enable is combinational (an add, a compare
 and a mux ahead of it), and is the tightest. Each gate enable's slack at SS
 is written after the tree, before routing, to ``cts_func_macro_gates.rpt``.
-In run r30 the tightest were the line buffers', 83.1 and 110.5 ps in the
-base and 114.7 and 116.5 ps in the strip, and every other enable kept
-175 ps or more. The gated macros' clock pins read 36.9 to 54.9 ps of slew
+In run r31 the tightest were the line buffers', 85.7 and 44.3 ps in the
+base and 67.2 and 42.6 ps in the strip, and every other enable kept
+118 ps or more. The gated macros' clock pins read 36.6 to 48.9 ps of slew
 at SS there.

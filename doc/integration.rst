@@ -274,7 +274,7 @@ RELEASE=1.4`` writes its views into
 names, with the spare list of a fresh pool: 33 whole clusters and two
 ``pclk`` flops, with the revision field's ties at 0x02.
 
-What differs from release 1.3.1 (figures of run r30 against run r27):
+What differs from release 1.3.1 (figures of run r31 against run r27):
 
 .. list-table::
    :header-rows: 1
@@ -284,10 +284,10 @@ What differs from release 1.3.1 (figures of run r30 against run r27):
      - Release 1.4
    * - Power in the imaging window (7,100 to 9,000 ns), SS
      - 121.7 mW (base), 121.5 mW (strip)
-     - 90.5 mW (base), 90.8 mW (strip)
+     - 90.2 mW (base), 90.6 mW (strip)
    * - Power over the whole workload run, SS
      - 108.2 mW (both)
-     - 65.3 mW (base), 65.6 mW (strip)
+     - 65.1 mW (base), 65.4 mW (strip)
    * - Macro clocks
      - every edge
      - through an integrated clock gate per macro, open while that macro
@@ -325,26 +325,26 @@ budgets count from moves (sign-off's clocks check):
      - Strip, 1.4
    * - SS
      - 256.7 ps
-     - 275.2 ps
+     - 277.4 ps
      - 258.6 ps
-     - 279.1 ps
+     - 271.3 ps
    * - TT
      - 190.1 ps
-     - 204.8 ps
+     - 206.0 ps
      - 193.5 ps
-     - 207.3 ps
+     - 201.6 ps
    * - FF
      - 153.2 ps
-     - 165.9 ps
+     - 166.3 ps
      - 157.5 ps
-     - 168.0 ps
+     - 163.1 ps
 
-The clock arrives 10 to 21 ps later than in release 1.3.1, since 27 more
+The clock arrives 6 to 21 ps later than in release 1.3.1, since 27 more
 gates put a gate and its own tree between the root and more of the flops,
 and the tree builder balances the rest to them. Sign-off holds every port
-register within 8.5 ps (base) and 12.6 ps (strip) of the mean, in a window
+register within 8.0 ps (base) and 8.2 ps (strip) of the mean, in a window
 of 40 ps. ``scan_en`` is still timed from the pin's clock edge. Its hold
-at FF keeps 36.8 ps in the base and 46.7 ps in the strip, against 39.3 and
+at FF keeps 46.2 ps in the base and 54.4 ps in the strip, against 39.3 and
 33.9 ps in release 1.3.1.
 
 Behind a closed gate a macro keeps the data of its last read on its

@@ -22,7 +22,7 @@ response word kept through a core reset, a drop-in for release 1.3.1.
 
 ## Release 1.4: power while streaming
 
-![Base revision of release 1.4 (run r30), drawn from its final DEF as release 1.3's picture is, with the 27 clock gates that it adds in green: the 13 macro gates, each beside the clock-tree leaf that feeds it, and the 14 gates of the new register groups](doc/images/floorplan_power_base.png)
+![Base revision of release 1.4 (run r31), drawn from its final DEF as release 1.3's picture is, with the 27 clock gates that it adds in green: the 13 macro gates, each beside the clock-tree leaf nearest its macro, and the 14 gates of the new register groups](doc/images/floorplan_power_base.png)
 
 Release 1.4 is release 1.3.1's function with each of the 13 macros clocked
 through a gate in its wrapper, enabled by the request that drives its
@@ -37,7 +37,7 @@ by a core reset ends with `PSLVERR` or with the register's value
 afresh in release 1.3's outlines and on its pins, with a fresh spare pool
 and the revision field's ties at 0x02. Power is judged in the imaging
 window of the workload at 800 ps (7,100 to 9,000 ns), where the block
-streams. Figures are from run r30: one clean clone of commit a6b6ecf built
+streams. Figures are from run r31: one clean clone of commit 608c09e built
 both revisions, and `make signoff RELEASE=1.4` and then `signoff run
 --release` ran in it on both (`signoff/mld_power.toml`,
 `signoff/mld_power_strip.toml`), with the sign-off command recording and
@@ -48,26 +48,26 @@ also at FF.
 | Target | Limit | Base | Strip | Status |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 (faults 12 of 12, record 19 of 19) | PASS, 29 checks; release run PASS, 30 (faults 5 of 5, record 19 of 19) | met |
-| Power in the imaging window | `power_mw` at most 95.0 mW, 7,100 to 9,000 ns of the workload at 800 ps, SS | 90.5 mW (release 1.3.1: 121.7 mW) | 90.8 mW (121.5 mW) | met, an estimate |
-| Power over the whole run | reported | 65.3 mW (release 1.3.1: 108.2 mW) | 65.6 mW (108.2 mW) | reported, an estimate |
+| Power in the imaging window | `power_mw` at most 95.0 mW, 7,100 to 9,000 ns of the workload at 800 ps, SS | 90.2 mW (release 1.3.1: 121.7 mW) | 90.6 mW (121.5 mW) | met, an estimate |
+| Power over the whole run | reported | 65.1 mW (release 1.3.1: 108.2 mW) | 65.4 mW (108.2 mW) | reported, an estimate |
 | Macros' share | reported | 56.4 mW in the window (release 1.3.1: 84.5 mW), estimates from the kit's typical-only memory model, which charges every clock edge whether or not the memory is enabled, and the limits' per-macro figures | 56.4 mW (84.6 mW) | reported |
 | Function | release 1.3.1's, `ID` 0x4D4C4402, the response word kept through a core reset | 16 of 16 bench items in sign-off at 800 ps, with the read of `ID` cut by the core reset at 32 moments in `test=reset_sweep`; every test at 800 ps in the simulator (`make bench-800`); synthesized, placed and final netlists proved (`make eq`, `eq-place`, `eq-final`); sign-off's `equiv` and `rtl` pass | same RTL; final netlist proved | met |
 | Drop-in | release 1.3's outline, ports, pins and pin order | `[frozen]` against release 1.3's base passes; 1,394 pins equal release 1.1's pin file | `[frozen]` against release 1.3's strip passes; re-fit of the base's final netlist (`make refit-check`); pins equal release 1.1's strip | met |
 | Macro clocks | each of the 13 behind a gate on its request, test enable on `scan_en` | 13 of 13; 42 gates, 56.3% of 10,906 flops behind one, every test enable on `scan_en` (targets check, scan check on both netlists) | the same | met |
-| Core clock | 800 ps (1.25 GHz) | setup slack +20.5 ps | +21.0 ps | met |
-| Hold | no negative slack at SS or FF | +9.2 ps (FF) | +9.8 ps (FF) | met |
+| Core clock | 800 ps (1.25 GHz) | setup slack +35.3 ps | +26.1 ps | met |
+| Hold | no negative slack at SS or FF | +10.5 ps (FF) | +6.7 ps (FF) | met |
 | Coverage and mutants | release 1.3.1's or better, same seeds | 99.8% of lines and 99.3% of branches; mutants 93.3% and 100% in control, as release 1.3.1 | same RTL | met |
 | Utilization | base at most 51%, strip at most 56% | 50.3% | 55.4% | met |
-| SLVT share | at most 25% of cells | 4.9% of the layout | 5.6% | met |
-| Spare pool | reach 25 um and 50 um in the band, a whole cluster in each channel | 33 whole clusters and two `pclk` flops, 53.00 um2 with the revision field; band registers within 23.7 um and 41.3 um of a whole cluster; every channel holds one | the same pool on its own grid; 22.6 um and 36.8 um | met |
+| SLVT share | at most 25% of cells | 4.9% of the layout | 7.6% | met |
+| Spare pool | reach 25 um and 50 um in the band, a whole cluster in each channel | 33 whole clusters and two `pclk` flops, 53.00 um2 with the revision field; band registers within 23.7 um and 41.3 um of a whole cluster; every channel holds one | the same pool on its own grid; 22.6 um and 38.5 um | met |
 | Revision field | 0x02 from tie cells, settable in metal | moved netlists proved at other values (`make revision-swap`) | the same | met |
 | Full scan | eight chains within 1% | 1,363 or 1,364 flops each, flushed on the scan-inserted and the final netlist | same chains | met |
-| scan_en tree | hold at FF from the pin, slew at most 150 ps at SS | 8 levels, 691 cells; hold +36.8 ps at FF, slew 129.3 ps | 715 cells; +46.7 ps, 144.5 ps | met |
-| clk skew | 30 ps at each corner | 31.1 ps at SS, 30.0 ps at FF | 33.0 ps, 34.2 ps | open (`signoff/pending`) |
-| clk insertion | 300 ps at SS | mean 275.2 ps in sign-off's clocks check (release 1.3.1: 256.7 ps); latest register 289.3 ps with the derates off (targets check) | 279.1 ps (258.6 ps); 293.9 ps | met |
-| Clock slew | 60 ps at TT | 47.0 ps | 55.9 ps | met |
+| scan_en tree | hold at FF from the pin, slew at most 150 ps at SS | 8 levels, 691 cells; hold +46.2 ps at FF, slew 128.2 ps | 707 cells; +54.4 ps, 124.7 ps | met |
+| clk skew | 30 ps at each corner | 29.3 ps at SS, 25.4 ps at FF | 26.9 ps, 26.5 ps | met |
+| clk insertion | 300 ps at SS | mean 277.4 ps in sign-off's clocks check (release 1.3.1: 256.7 ps); latest pin 290.7 ps with the derates off (targets check) | 271.3 ps (258.6 ps); 285.3 ps | met |
+| Clock slew | 60 ps at TT | 45.4 ps | 56.2 ps | met |
 | Static IR drop | at most 2% per rail | 1.48% (VDD), 1.35% (VSS) | 1.48%, 1.35% | met, an estimate |
-| DRC | no marker beyond a stock block's | 0 in 69 of 345 windows; 58,507 markers in 14 rules that stock blocks break too not judged (56,204 in release 1.3.1) | 0 in 65 of 322 windows; 55,040 in 15 rules not judged (54,207) | met, as the command judges it |
+| DRC | no marker beyond a stock block's | 0 in 69 of 345 windows; 58,045 markers in 14 rules that stock blocks break too not judged (56,204 in release 1.3.1) | 0 in 65 of 322 windows; 54,407 in 13 rules not judged (54,207) | met, as the command judges it |
 | Views | as release 1.3.1's, read back at SS, TT and FF | GDS, LEF abstract, pin file, netlist, spare list, and SPEF, Liberty and stand-alone constraints at SS, TT and FF; every view read back (`make views-readback`) | the same | met |
 
 ## Release 1.3.1: saturation mask in metal
@@ -238,26 +238,21 @@ time across levels.
 ## Status
 
 Release 1.4, release 1.3.1's function with the macro clocks behind gates
-and the response word kept through a core reset, is signed off by the
-sign-off command in both revisions: SIGNOFF PASS under
-`signoff/mld_power.toml` and `signoff/mld_power_strip.toml`, with 90.5 mW
-(base) and 90.8 mW (strip) in the imaging window against the goal of
-95.0 mW, under `make signoff RELEASE=1.4` and then `signoff run --release`
-in one clean checkout of commit a6b6ecf (run r30). In that checkout release
-1.3's two finished layouts, the `[frozen]` start, were built again by the
-sub-make and equal the recorded digests. One of the project's own targets
-is open and stands in `signoff/pending`, so both revisions' `make signoff`
-ends with the targets check failed:
+and the response word kept through a core reset, is signed off in both
+revisions: SIGNOFF PASS under `signoff/mld_power.toml` and
+`signoff/mld_power_strip.toml`, with 90.2 mW (base) and 90.6 mW (strip) in
+the imaging window against the goal of 95.0 mW, under `make signoff
+RELEASE=1.4` and then `signoff run --release` in one clean checkout of
+commit 608c09e (run r31), and every one of the project's own checks passed
+in both revisions, the targets check with `clk` skew of 29.3 ps and 26.9 ps
+at SS. In that checkout release 1.3's two finished layouts, the `[frozen]`
+start, were built again by the sub-make and equal the recorded digests.
+No item is pending, so the repository has no `signoff/pending`.
 
-- `clk` skew: 31.1 ps at SS in the base (30.0 ps at FF) and 33.0 ps at SS
-  and 34.2 ps at FF in the strip, against 30 ps at each corner. Four tree
-  changes gave at best 29.8 ps (base) and 30.4 ps (strip) on development
-  layouts (run records r28 and r29).
-
-Every other own check passed in both revisions. Release 1.3.1 is signed
-off as in run r27, release 1.3 as in run r25, release 1.2 as in run r22,
-release 1.1 as in run r19 and stays the default of `make`, and release
-1.0.1 is release 1.0 signed off in one checkout of 831cb1f (run r17).
+Release 1.3.1 is signed off as in run r27, release 1.3 as in run r25,
+release 1.2 as in run r22, release 1.1 as in run r19 and stays the default
+of `make`, and release 1.0.1 is release 1.0 signed off in one checkout of
+831cb1f (run r17).
 
 Closed: the full-size RTL, frozen at commit 60cdb84 (specification, section
 RTL freeze), with release 1.1's change and release 1.3's revision field as
@@ -280,7 +275,8 @@ cells, read back at SS, TT and FF; the strip's re-fit under its own sign-off
 configuration; own checks each seen to fail on a planted fault; release
 1.4's macro and register clock gates in both revisions, with the gates'
 test enables on `scan_en` and counted by the scan check, the assertions on
-read data, the gated macros hung on the register tree, the `scan_en` leaves
+read data, the gated macros hung on the register tree from the net above
+their leaf, the `scan_en` leaves
 stepped up where repair pushed them away from their flops, the register
 handshake's response word kept through a core reset with the bench's read
 of `ID` cut by the core reset, and its bench,
@@ -291,17 +287,15 @@ in one clean checkout, recorded in `runs/signoff.csv`.
 
 Open:
 
-- Release 1.4's `clk` skew, as above.
 - Release 1.4's power figures are estimates. The kit's memory model is
   typical only and charges every clock edge, and the limits add a fixed
   figure per macro (38.4 mW of the 56.4 mW); activity comes from a run
   without cell delays, so glitch power is left out.
-- Release 1.4's thinnest margins are hold at FF, +9.2 ps in the base, and
-  the `scan_en` tree's slew in the strip, 144.5 ps against 150 ps. One
-  `scan_en` leaf of the base stays above the step's target as a BUFx16f on
-  the estimate (145.1 ps in run r30), and in run r29 the placed estimate
-  read one level-3 net of the base's tree at 159.8 ps, which the routed
-  tree did not (design review rows PR11 and PR12).
+- Release 1.4's thinnest margins are hold at FF, +6.7 ps in the strip,
+  and the strip's clock slew at TT, 56.2 ps against 60 ps. In run r29 the
+  placed estimate read one level-3 net of the base's `scan_en` tree at
+  159.8 ps, which the routed tree did not (design review rows PR11 and
+  PR12).
 - Releases 1.1 to 1.3.1 clear the register handshake's response word in the
   core reset, so a read cut by a core reset between about the first and
   third `pclk` edge of its access can end `OKAY` with 0x00000000 (interface
@@ -319,7 +313,7 @@ Open:
 - CI runs release 1.4 alone. The older releases' steps run in their own
   `make signoff`, and none of them was signed off again after release
   1.4's changes to shared scripts; release 1.3's finished layouts, rebuilt
-  by release 1.4's sub-make in runs r29 and r30, kept their recorded digests.
+  by release 1.4's sub-make in runs r29 to r31, kept their recorded digests.
 - Release 1.2's `scan_en` tree was timed from the mean clock arrival. From
   the pin's clock edge its shortest branch arrives 110 ps (base) and 124 ps
   (strip) before hold at FF allows, so a tester must change `scan_en` no
