@@ -292,10 +292,13 @@ Open:
   figure per macro (38.4 mW of the 56.4 mW); activity comes from a run
   without cell delays, so glitch power is left out.
 - Release 1.4's thinnest margins are hold at FF, +6.7 ps in the strip,
-  and the strip's clock slew at TT, 56.2 ps against 60 ps. In run r29 the
-  placed estimate read one level-3 net of the base's `scan_en` tree at
-  159.8 ps, which the routed tree did not (design review rows PR11 and
-  PR12).
+  the strip's clock slew at TT, 56.2 ps against 60 ps, and the base's
+  `clk` skew at SS, 29.3 ps against 30 ps. On run r30's strip and on one
+  development layout of run r31 the strip's registers alone spread 30.5
+  and 33.6 ps at SS after the balance, so a new layout of either revision
+  can miss the skew bound again. In run r29 the placed estimate read one
+  level-3 net of the base's `scan_en` tree at 159.8 ps, which the routed
+  tree did not (design review rows PR11 and PR12).
 - Releases 1.1 to 1.3.1 clear the register handshake's response word in the
   core reset, so a read cut by a core reset between about the first and
   third `pclk` edge of its access can end `OKAY` with 0x00000000 (interface
@@ -396,8 +399,8 @@ and the scan shift simulation. The steps that CI ran for the older
 releases run in each release's own `make signoff`: the bench, coverage and
 mutants in the sign-off command, the proofs and checks among the own
 checks, and the whole sign-off run in place of early sign-off. From a
-clean clone with an empty HOME, CI passed 9 of 9 steps in 4.3 minutes on
-commit 9222ebb, beside both revisions' release runs (run record r30).
+clean clone with an empty HOME, CI passed 9 of 9 steps in 3.6 minutes on
+commit 012c5ed, after both revisions' release runs (run record r31).
 Other targets:
 
 | Target | What it does |
