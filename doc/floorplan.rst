@@ -677,10 +677,10 @@ afterwards. With the gate in the wrapper, the gate goes with its macro:
 Fed from one level up, a gated macro starts ahead of its leaf's registers.
 The balance on the routed tree swaps the flavour of tree cells, gates and
 macro buffers included, towards the middle of the registers' range, and so
-slows the macro branches to meet them. In release 1.4 it ends
-with a step on the two extreme pins, which moves a cell above the earliest
-pin slower, or one above the latest faster, while that narrows the range
-at SS and keeps FF within the bound. The new register gates put the
+slows the macro branches to meet them. In release 1.4 it ends with a step
+on the two extreme pins, which moves a cell above the earliest pin slower,
+or one above the latest faster, while that narrows the range at SS and
+keeps FF within the bound. In run r29 the new register gates put the
 earliest pin of the strip behind the ``out_cfg`` gate, which the rounds
 working from the window did not reach.
 
@@ -711,10 +711,10 @@ Enable budgets
 A gate's setup is taken at its own clock pin, which the tree reaches the
 gate's and the macro buffer's delay ahead of the macro's, and an ICG's
 setup is about 20 ps larger than the macro's. Most enables come from
-request registers and keep 80 ps or more. The line buffers' read enable is combinational (an add, a compare
-and a mux ahead of it), and is the tightest. Each gate enable's slack at SS
-is written after the tree, before routing, to ``cts_func_macro_gates.rpt``.
-In run r31 the tightest were the line buffers', 85.7 and 44.3 ps in the
-base and 67.2 and 42.6 ps in the strip, and every other enable kept
-118 ps or more. The gated macros' clock pins read 36.6 to 48.9 ps of slew
-at SS there.
+request registers and keep 80 ps or more. The line buffers' read enable is
+combinational (an add, a compare and a mux ahead of it), and is the
+tightest. Each gate enable's slack at SS is written after the tree, before
+routing, to ``cts_func_macro_gates.rpt``. In run r31 the tightest were the
+line buffers', 85.7 and 44.3 ps in the base and 67.2 and 42.6 ps in the
+strip, and every other enable kept 118 ps or more. The gated macros' clock
+pins read 36.6 to 48.9 ps of slew at SS there.
