@@ -18,6 +18,8 @@ PNR = laypnr -no_splash -threads $(THREADS) -exit
 # SIMULATION
 # SIM SOURCES.. +PLUSARGS compiles and runs the testbench in four states at once.
 SIM = poppy sim --threads 4 --top tb_mld
+# SIM_AT TOP SOURCES.. +PLUSARGS does the same for the testbench whose top is TOP.
+SIM_AT = poppy sim --threads 4 --top
 
 # EQUIVALENCE
 # EQUIV WORK_DIR NETLIST STAGES_DIR LIBRARY_LIST SOURCES.. proves the netlist equal to the RTL.
