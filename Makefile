@@ -327,7 +327,8 @@ doc/images/metal_change_%.png: $(BUILD_ROOT)/metal/%/metal_change.png
 
 # CONTINUOUS INTEGRATION
 # A step named target@VAR=value runs with that setting. CI takes the release
-# under work, 1.4: its bench with coverage and mutants, and its base through
+# under work, 1.4: its bench with coverage and mutants, the bench again at
+# three lanes, and its base through
 # global placement with the equivalence proofs, early sign-off, floorplan
 # check and scan flush. Release 1.2's synthesis runs on the way, since the
 # grade's later releases are synthesized like it. The steps of the older
@@ -335,7 +336,7 @@ doc/images/metal_change_%.png: $(BUILD_ROOT)/metal/%/metal_change.png
 # steps, in a log of its own that is printed at the end.
 CI_RELEASE := 1.4
 CI_BACKGROUND := bench-power
-CI_STEPS := $(addsuffix @RELEASE=$(CI_RELEASE),xcheck synth eq place eq-place early check-floorplan scan-flush)
+CI_STEPS := $(addsuffix @RELEASE=$(CI_RELEASE),xcheck bench-lanes synth eq place eq-place early check-floorplan scan-flush)
 CI_DIR := $(BUILD_ROOT)/ci
 
 ci:
@@ -424,7 +425,7 @@ ifneq ($(filter $(RELEASE),$(GRADE_RELEASES)),)
 SIGNOFF_OWN += bench-800
 endif
 ifeq ($(RELEASE),1.4)
-SIGNOFF_OWN += eq-final
+SIGNOFF_OWN += eq-final bench-lanes
 ifeq ($(VARIANT),strip)
 SIGNOFF_OWN += refit-check
 endif
@@ -666,6 +667,52 @@ bench-800: $(RELEASE_SRC)/design.json
 	    && echo "PASS $$test at 800 ps" || { echo "FAIL $$test at 800 ps"; grep -m3 '^ERROR' $(BENCH_800_DIR)/$$test.log; failed="$$failed $$test"; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-800: failed:$$failed"; exit 1; fi
+
+# make bench-lanes RELEASE=1.4 runs, in the simulator at the release's
+# clock, every test of the bench and the lane bench tests/lanes/tb_lanes.sv
+# on a copy of the release's RTL with three resampler lanes, the most that
+# the package allows, and the lane bench on the release's own RTL. The
+# design is built with two lanes, whose positions hold no share of the
+# curvature: lane i of LANES starts at p + i*v + i*(i-1)/2*a, so only a third
+# lane shows that term, and the lane bench's curved lines move it by a third
+# of a kernel phase or more.
+BENCH_LANES := 3
+BENCH_LANES_DIR = $(LAYOUT_ROOT)/bench-lanes$(BENCH_LANES)
+BENCH_LANES_SRC = $(BENCH_LANES_DIR)/src
+BENCH_LANES_BENCH := tests/lanes/tb_lanes.sv
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(RELEASE_SRC)/design.json"))["clocks"][0]["period_ns"])')
+# the reference model and stimulus packages of the bench, without its top
+BENCH_PACKAGES = $(filter-out %/tb_mld.sv,$(BENCH))
+
+.PHONY: bench-lanes
+
+bench-lanes: $(RELEASE_SRC)/design.json $(BENCH_LANES_BENCH)
+	@test -n "$(RELEASE_SRC)" || { echo "BENCH-LANES FAIL: needs RELEASE=1.2 or later"; exit 1; }
+	@test -n "$(BENCH_TESTS)" || { echo "BENCH-LANES FAIL: no bench test in $(RELEASE_SRC)/design.json"; exit 1; }
+	@rm -rf $(BENCH_LANES_DIR) && mkdir -p $(BENCH_LANES_DIR) && cp -r $(RELEASE_SRC) $(BENCH_LANES_SRC)
+	@sed -i -E 's/^(  parameter int LANES = )[0-9]+;/\1$(BENCH_LANES);/' $(BENCH_LANES_SRC)/rtl/mld_pkg.sv
+	@test "$$(grep -c '^  parameter int LANES = $(BENCH_LANES);' $(BENCH_LANES_SRC)/rtl/mld_pkg.sv)" = 1 \
+	  || { echo "BENCH-LANES FAIL: no single LANES setting in the package"; exit 1; }
+	@lanes=$$(sed -nE 's/^  parameter int LANES = ([0-9]+);.*/\1/p' $(RELEASE_SRC)/rtl/mld_pkg.sv); \
+	test -n "$$lanes" || { echo "BENCH-LANES FAIL: no LANES setting in the release's package"; exit 1; }; \
+	failed=""; \
+	for test in $(BENCH_TESTS); do \
+	  $(SIM) --seed 1 $(MODELS:%=$(BENCH_LANES_SRC)/%) $(subst $(RELEASE_SRC)/,$(BENCH_LANES_SRC)/,$(RELEASE_RTL)) \
+	    $(BENCH:%=$(BENCH_LANES_SRC)/%) +test=$$test +seed=1 +period_ns=$(BENCH_PERIOD) > $(BENCH_LANES_DIR)/$$test.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(BENCH_LANES_DIR)/$$test.log && grep -q ', $(BENCH_LANES) lanes$$' $(BENCH_LANES_DIR)/$$test.log \
+	    && echo "PASS $$test at $(BENCH_LANES) lanes" \
+	    || { echo "FAIL $$test at $(BENCH_LANES) lanes"; grep -m3 '^ERROR' $(BENCH_LANES_DIR)/$$test.log; failed="$$failed $$test"; }; \
+	done; \
+	for setting in $(BENCH_LANES):$(BENCH_LANES_SRC) $$lanes:$(RELEASE_SRC); do \
+	  count=$${setting%%:*}; src=$${setting#*:}; log=$(BENCH_LANES_DIR)/lanes-$$count.log; \
+	  $(SIM_AT) tb_lanes --seed 1 $(MODELS:%=$$src/%) $(subst $(RELEASE_SRC)/,$$src/,$(RELEASE_RTL)) \
+	    $(BENCH_PACKAGES:%=$$src/%) $(BENCH_LANES_BENCH) +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log && grep -q ", $$count lanes$$" $$log \
+	    && echo "PASS lane bench at $$count lanes" \
+	    || { echo "FAIL lane bench at $$count lanes"; grep -m3 '^ERROR' $$log; failed="$$failed lanes-$$count"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "BENCH-LANES FAIL:$$failed"; exit 1; fi; \
+	echo "BENCH-LANES PASS: every test and the lane bench at $(BENCH_LANES) lanes, the lane bench at $$lanes"
 
 $(GRADE_RTL): $(GRADE_SRC)/design.json
 

@@ -39,6 +39,14 @@ patch = "tests/faults/result_flag_reset.patch"
 command = "make xcheck RELEASE=1.4"
 says = "XCHECK FAIL"
 
+# BENCH AT THREE LANES
+# The patch goes into release 1.0's RTL and changes nothing at two lanes;
+# the bench at three lanes takes release 1.4's copy made from it.
+[[fault]]
+patch = "tests/faults/lane_curve.patch"
+command = "make bench-lanes RELEASE=1.4"
+says = "BENCH-LANES FAIL"
+
 # FLOORPLAN AND SCAN
 [[fault]]
 name = "macro_turned_power"
