@@ -121,6 +121,11 @@ and the loop closes in one cycle::
     p += LANES*v + LANES*(LANES-1)/2*a
     v += LANES*a
 
+At two lanes the share ``i*(i-1)/2`` is 0 for both lanes, so only a build
+of three lanes shows it at the ports. The bench therefore also runs at
+three lanes, with curved lines whose step change moves a position by a third
+of a kernel phase or more (README, section Building and testing).
+
 Output packing
 ~~~~~~~~~~~~~~
 

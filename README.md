@@ -51,7 +51,7 @@ also at FF.
 | Power in the imaging window | `power_mw` at most 95.0 mW, 7,100 to 9,000 ns of the workload at 800 ps, SS | 90.2 mW (release 1.3.1: 121.7 mW) | 90.6 mW (121.5 mW) | met, an estimate |
 | Power over the whole run | reported | 65.1 mW (release 1.3.1: 108.2 mW) | 65.4 mW (108.2 mW) | reported, an estimate |
 | Macros' share | reported | 56.4 mW in the window (release 1.3.1: 84.5 mW), estimates from the kit's typical-only memory model, which charges every clock edge whether or not the memory is enabled, and the limits' per-macro figures | 56.4 mW (84.6 mW) | reported |
-| Function | release 1.3.1's, `ID` 0x4D4C4402, the response word kept through a core reset | 16 of 16 bench items in sign-off at 800 ps, with the read of `ID` cut by the core reset at 32 moments in `test=reset_sweep`; every test at 800 ps in the simulator (`make bench-800`); synthesized, placed and final netlists proved (`make eq`, `eq-place`, `eq-final`); sign-off's `equiv` and `rtl` pass | same RTL; final netlist proved | met |
+| Function | release 1.3.1's, `ID` 0x4D4C4402, the response word kept through a core reset | 16 of 16 bench items in sign-off at 800 ps, with the read of `ID` cut by the core reset at 32 moments in `test=reset_sweep`; every test at 800 ps in the simulator (`make bench-800`); every test and the lane bench at three lanes in the simulator (`make bench-lanes`, since run r31: CI and run r32); synthesized, placed and final netlists proved (`make eq`, `eq-place`, `eq-final`); sign-off's `equiv` and `rtl` pass | same RTL; final netlist proved | met |
 | Drop-in | release 1.3's outline, ports, pins and pin order | `[frozen]` against release 1.3's base passes; 1,394 pins equal release 1.1's pin file | `[frozen]` against release 1.3's strip passes; re-fit of the base's final netlist (`make refit-check`); pins equal release 1.1's strip | met |
 | Macro clocks | each of the 13 behind a gate on its request, test enable on `scan_en` | 13 of 13; 42 gates, 56.3% of 10,906 flops behind one, every test enable on `scan_en` (targets check, scan check on both netlists) | the same | met |
 | Core clock | 800 ps (1.25 GHz) | setup slack +35.3 ps | +26.1 ps | met |
@@ -249,6 +249,18 @@ at SS. In that checkout release 1.3's two finished layouts, the `[frozen]`
 start, were built again by the sub-make and equal the recorded digests.
 No item is pending, so the repository has no `signoff/pending`.
 
+Since run r31 release 1.4's configuration has one own check and one planted
+fault more: `make bench-lanes`, the bench at three lanes (section Building
+and testing), and, for the base, a fault in the lanes' share of the
+position curvature that only three lanes show. The RTL, the bench and the
+layouts are unchanged. In run r32, one clean clone of commit 35d00a9,
+`make signoff RELEASE=1.4` on the base gave SIGNOFF PASS with 29 checks
+(faults 13 of 13, the new one among them) and every own check passed,
+`make bench-lanes` among them, with every figure that the command records
+equal to run r31's. The base's release run and all of the strip's were not
+run again, so the sign-off row above is run r31's, on the configuration of
+commit 608c09e.
+
 Release 1.3.1 is signed off as in run r27, release 1.3 as in run r25,
 release 1.2 as in run r22, release 1.1 as in run r19 and stays the default
 of `make`, and release 1.0.1 is release 1.0 signed off in one checkout of
@@ -281,12 +293,25 @@ stepped up where repair pushed them away from their flops, the register
 handshake's response word kept through a core reset with the bench's read
 of `ID` cut by the core reset, and its bench,
 coverage and mutants, synthesis, placement, proofs, early sign-off,
-floorplan and scan check in CI; and `make signoff` with `signoff run
+floorplan and scan check in CI; the bench and a lane bench at three
+resampler lanes in CI; and `make signoff` with `signoff run
 --release` of both revisions of releases 1.1, 1.2, 1.3, 1.3.1 and 1.4, each
 in one clean checkout, recorded in `runs/signoff.csv`.
 
 Open:
 
+- The design is built with two resampler lanes. Lane i starts at
+  p + i*v + i*(i-1)/2*a (specification, section Geometry), and at two lanes
+  the share i*(i-1)/2 is 0 for both, so no output of the design as built
+  shows that term, and the sign-off command, whose bench stands the design
+  at its own package, cannot judge it. It is judged only in the simulator at
+  three lanes (`make bench-lanes`), by the lane bench's four curved lines;
+  the bench's own tests at three lanes pass with the term broken, since
+  their step changes move a position by far less than a kernel phase. One
+  lane was run once by hand in run r32: every test of the bench and the
+  lane bench passed but `test=workload`, whose input-rate check reads 2.88
+  samples a cycle against 4, as the specification's section Throughput
+  foresees for one lane.
 - Release 1.4's power figures are estimates. The kit's memory model is
   typical only and charges every clock edge, and the limits add a fixed
   figure per macro (38.4 mW of the 56.4 mW); activity comes from a run
@@ -316,7 +341,8 @@ Open:
 - CI runs release 1.4 alone. The older releases' steps run in their own
   `make signoff`, and none of them was signed off again after release
   1.4's changes to shared scripts; release 1.3's finished layouts, rebuilt
-  by release 1.4's sub-make in runs r29 to r31, kept their recorded digests.
+  by release 1.4's sub-make in runs r29 to r31 and the base's in run r32,
+  kept their recorded digests.
 - Release 1.2's `scan_en` tree was timed from the mean clock arrival. From
   the pin's clock edge its shortest branch arrives 110 ps (base) and 124 ps
   (strip) before hold at FF allows, so a tester must change `scan_en` no
@@ -395,7 +421,8 @@ beside the four-state reset check, synthesis (with release 1.2's, which the
 grade's later releases are synthesized like) and its equivalence proof,
 the floorplan and placement of the base, the placed netlist's proof, early
 sign-off under release 1.4's configuration, the floorplan and scan check,
-and the scan shift simulation. The steps that CI ran for the older
+the scan shift simulation, and every test of the bench with a lane bench at
+three lanes (`make bench-lanes`). The steps that CI ran for the older
 releases run in each release's own `make signoff`: the bench, coverage and
 mutants in the sign-off command, the proofs and checks among the own
 checks, and the whole sign-off run in place of early sign-off. From a
@@ -429,6 +456,7 @@ Other targets:
 | `make changed-masks RELEASE=1.3.1` | compares the GDS with release 1.3's layer by layer, writes the list beside the views, and fails if a base layer, M1 or a supply layer differs |
 | `make metal-timing RELEASE=1.3.1` | the new paths' setup and hold at SS, TT and FF in both modes |
 | `make bench-power` | release 1.4's bench with coverage and mutants through the sign-off command |
+| `make bench-lanes RELEASE=1.4` | every test of the bench and the lane bench `tests/lanes/tb_lanes.sv` on a copy of the release's RTL with three resampler lanes, and the lane bench on its own two, in the simulator |
 | `make eq-final RELEASE=1.4` | proves the finished netlist of release 1.4's revision equal to its RTL |
 | `make refit-check RELEASE=1.4 VARIANT=strip` | sign-off's frozen check of the strip against the base's final netlist |
 | `make power-whole RELEASE=1.4` | the finished revision's power over the whole workload run, release 1.3.1's measure; `make power-window RELEASE=1.3.1` gives release 1.3.1's in release 1.4's window |
@@ -450,8 +478,8 @@ comparisons and the new paths' timing. `RELEASE=1.4` builds release 1.4 in
 whose `make signoff` also builds release 1.3's revision, the `[frozen]`
 start, and checks it against the recorded digests, and adds the `scan_en`
 tree check, the revision proof, the proofs of the synthesized, placed and
-final netlists, every bench test at 800 ps and, for the strip, the re-fit
-check. Every release's `make signoff` runs
+final netlists, every bench test at 800 ps, the bench at three lanes and,
+for the strip, the re-fit check. Every release's `make signoff` runs
 the floorplan check on the placed layout, and for releases 1.3 and 1.3.1 on
 the finished one too.
 Release 1.1 is the default. `build/` holds every output and is never
