@@ -68,6 +68,8 @@ base beneath it, whose layouts kept their recorded digests, and ran:
    * - ``make signoff RELEASE=1.4 VARIANT=base SIGNOFF_ARGS=--record``
      - SIGNOFF PASS, 29 checks (faults 13 of 13), and every own check passed,
        ``bench-lanes`` among them; 47 min
+   * - ``signoff run signoff/mld_power.toml --release``
+     - SIGNOFF PASS, 30 checks (faults 13 of 13, record 19 of 19), 32 min
    * - Figures recorded by the command
      - equal to run r31's in every row (setup +35.3 ps, hold +10.5 ps,
        90.18 mW in the window)
@@ -75,7 +77,9 @@ base beneath it, whose layouts kept their recorded digests, and ran:
 Not run
 -------
 
-The base's ``signoff run --release``, and the strip's layout, ``make
-signoff`` and release run. The strip's configuration gained only the
+The strip's layout, ``make signoff`` and release run. The strip's configuration gained only the
 own check ``bench-lanes``, which is the same for both revisions, and its
 figures stay those of run r31. The lane count of one was not made a check.
+
+CI passed 10 of 10 steps in 4.2 minutes on a clean clone of commit 3b79653
+with an empty HOME, beside the base's release run.

@@ -82,4 +82,4 @@ r31,base,eco,60cdb84+eco+revision+mask+power+response,+28.3,0.0,+10.4,,,,,develo
 r31,strip,eco,60cdb84+eco+revision+mask+power+response,+16.4,0.0,+7.3,,,,,the same development layout: clk skew 26.9 and 26.5 ps
 r31,base,signoff,60cdb84+eco+revision+mask+power+response,+35.3,0.0,+10.5,0,0,8937,50.3,release 1.4 with the macro gates fed from the net above their leaf: make signoff RELEASE=1.4 and signoff run --release in one clean checkout of 608c09e: SIGNOFF PASS 29 checks and release run 30; 90.18 mW in the window; clk skew 29.3 and 25.4 ps; every own check passed; ir 1.48%
 r31,strip,signoff,60cdb84+eco+revision+mask+power+response,+26.1,0.0,+6.7,0,0,8953,55.4,release 1.4 strip in the same checkout: SIGNOFF PASS 29 checks and release run 30; 90.55 mW in the window; clk skew 26.9 and 26.5 ps; every own check passed; scan_en slew 124.7 ps; ir 1.48%
-r32,base,signoff,60cdb84+eco+revision+mask+power+response,+35.3,0.0,+10.5,0,0,8937,50.3,the bench at three lanes: make signoff RELEASE=1.4 in one clean checkout of 35d00a9: SIGNOFF PASS 29 checks with faults 13 of 13 (the lane fault added); every own check passed with bench-lanes; figures equal to r31's
+r32,base,signoff,60cdb84+eco+revision+mask+power+response,+35.3,0.0,+10.5,0,0,8937,50.3,the bench at three lanes: make signoff RELEASE=1.4 in one clean checkout of 35d00a9: SIGNOFF PASS 29 checks with faults 13 of 13 (the lane fault added); every own check passed with bench-lanes; figures equal to r31's; signoff run --release PASS 30 checks, faults 13 of 13, record 19 of 19

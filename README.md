@@ -47,7 +47,7 @@ also at FF.
 
 | Target | Limit | Base | Strip | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 (faults 12 of 12, record 19 of 19) | PASS, 29 checks; release run PASS, 30 (faults 5 of 5, record 19 of 19) | met |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 (faults 13 of 13, record 19 of 19; run r32) | PASS, 29 checks; release run PASS, 30 (faults 5 of 5, record 19 of 19; run r31) | met |
 | Power in the imaging window | `power_mw` at most 95.0 mW, 7,100 to 9,000 ns of the workload at 800 ps, SS | 90.2 mW (release 1.3.1: 121.7 mW) | 90.6 mW (121.5 mW) | met, an estimate |
 | Power over the whole run | reported | 65.1 mW (release 1.3.1: 108.2 mW) | 65.4 mW (108.2 mW) | reported, an estimate |
 | Macros' share | reported | 56.4 mW in the window (release 1.3.1: 84.5 mW), estimates from the kit's typical-only memory model, which charges every clock edge whether or not the memory is enabled, and the limits' per-macro figures | 56.4 mW (84.6 mW) | reported |
@@ -257,9 +257,11 @@ layouts are unchanged. In run r32, one clean clone of commit 35d00a9,
 `make signoff RELEASE=1.4` on the base gave SIGNOFF PASS with 29 checks
 (faults 13 of 13, the new one among them) and every own check passed,
 `make bench-lanes` among them, with every figure that the command records
-equal to run r31's. The base's release run and all of the strip's were not
-run again, so the sign-off row above is run r31's, on the configuration of
-commit 608c09e.
+equal to run r31's, and then `signoff run --release` on the base gave
+SIGNOFF PASS with 30 checks (faults 13 of 13, record 19 of 19). The strip
+was not laid out or signed off again, so its column in the sign-off row is
+run r31's, on the configuration of commit 608c09e; its configuration gained
+only the own check `bench-lanes`.
 
 Release 1.3.1 is signed off as in run r27, release 1.3 as in run r25,
 release 1.2 as in run r22, release 1.1 as in run r19 and stays the default
@@ -426,8 +428,8 @@ three lanes (`make bench-lanes`). The steps that CI ran for the older
 releases run in each release's own `make signoff`: the bench, coverage and
 mutants in the sign-off command, the proofs and checks among the own
 checks, and the whole sign-off run in place of early sign-off. From a
-clean clone with an empty HOME, CI passed 9 of 9 steps in 3.6 minutes on
-commit 012c5ed, after both revisions' release runs (run record r31).
+clean clone with an empty HOME, CI passed 10 of 10 steps in 4.2 minutes on
+commit 3b79653, beside the base's release run of run r32.
 Other targets:
 
 | Target | What it does |
